@@ -1,0 +1,640 @@
+==============================
+Denpasar-OPC specification
+==============================
+
+Denpasar-OPC is the operand collector and special-function path of one
+SIMD in our GPU shader. It takes one decoded warp instruction a cycle from
+the issue stage, reads the instruction's sources from a register file of 512
+warp-wide 32-bit registers, collects them, and hands three 64-bit operands
+per lane to the execution pipes below it. FP32 uses the low half of each
+operand at one instruction a cycle. FP64 reads register pairs at one
+instruction every two cycles. A special-function unit in each slice computes
+reciprocal, reciprocal square root, log2, exp2, sine and cosine at one warp
+instruction every four cycles. Writeback from the pipes enters on the north
+side.
+
+The block is built on ASAP7 at 1.2 GHz as eight hardened lane slices under
+one top level. What is seen at the ports and registers, and the outcome
+wherever two requests meet, is given in the interface document. This
+document explains how the design works and derives its sizes and margins.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+   * - Lane slice, hardened
+     - ``opc_slice``
+     - 8
+     - 40,000 cells and 9 macros
+   * - Top
+     - ``opc_top``
+     - 1
+     - 25,000 cells of its own
+
+The sizing parameter is ``LANES`` (lanes per slice), set in ``opc_pkg`` to 4
+and accepted from 2 to 4. It is a package constant rather than a module
+parameter because a hardened block is instantiated without overrides. At
+``LANES = 4`` the SIMD is 32 lanes wide and a warp instruction covers all
+eight slices in one beat. At ``LANES = 2`` the warp, the lane masks and the
+writeback and operand ports narrow to 16 lanes, the register file keeps its
+512 registers in half the macros, and the pipeline and instruction rates stay
+as they are. The lane rates then halve and the total comes near 230,000
+cells.
+
+The top holds the issue register, the pending table, the arbiter and
+collector allocation, the writeback registers, and at its west end the
+control block (``opc_ctrl``) with the AHB-Lite slave, the TAP, the BIST
+controller, the table load control and the clock-domain crossings. Each
+slice holds its lanes of the four register banks, the crossbar, three
+collectors, the operand output registers and one special-function unit with
+its coefficient table.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 54
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 0.833 ns (5.0 ns in shift)
+     - Slices, operand path at the top, BIST controller, table control
+   * - ``fabric_clk``
+     - ``hclk``
+     - 2.0 ns (5.0 ns in shift)
+     - AHB-Lite slave and fabric-side registers
+   * - ``tck``
+     - ``tck``
+     - 20 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous. Every signal that crosses between them
+goes through a two-stage synchronizer (``opc_sync``) or a request and
+acknowledge handshake built from them, and every crossing path is bounded at
+one core period in the constraints.
+
+Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are
+asserted asynchronously and released through a reset synchronizer
+(``opc_rst_sync``) in their own domain. Every other flop uses the
+synchronized reset as a synchronous reset or has none, because ASAP7 has no
+scan flop with an asynchronous clear. The slices get a pipelined copy of the
+core reset on their ``rst_n`` port. The TAP controller and its update
+registers are the exception. They are cleared asynchronously by ``trst_n``,
+since ``tck`` may stand still during a TAP reset. They and the reset
+synchronizers are kept out of the scan chains.
+
+No port takes a transfer while the logic behind it is in reset. Each slice
+returns a reset-done flag once its reset has passed through every pipeline,
+and ``iss_ready`` and ``wb_ready`` stay low until all eight are set. The
+effects of a reset of one domain alone, and each reset's minimum length, are
+given in the interface document, section Resets.
+
+Register file and macros
+========================
+
+Register ``r`` (0 to 511) lives in bank ``r[1:0]`` at entry ``r[8:2]``. An
+FP64 operand is the pair ``r``, ``r + 1`` with ``r`` even, so a pair always
+sits in banks 0 and 1 or in banks 2 and 3 at one entry, and both halves can
+be read in the same cycle.
+
+Each slice holds its own lanes of all four banks. A bank in a slice is
+``LANES x 32`` bits wide and is built from ``LANES / 2`` register macros
+(``fakeregfile_128x64``, two-clock 1R1W, 128 x 64 with a bit write mask).
+Macro ``j`` of a bank holds lanes ``2j`` and ``2j + 1`` of the slice. At
+``LANES = 4`` a slice has 8 register macros and one table macro, and the
+block has 72 macros. Predication uses the write mask, whose 32 bits for a
+lane all follow that lane's ``wb_mask`` bit.
+
+Both clocks of a register macro are ``core_clk``, each behind its own clock
+gate (``opc_icg``). Every macro sits
+behind a wrapper module that also holds its BIST multiplexers, so the macro's
+pins see either the functional or the BIST path.
+
+A read and a write of one entry at one edge can only come from a writeback
+to a register that an accepted instruction has still to read. The issue side
+must not send one, and the block does not detect it, because the check would
+need the writeback destination from the pins inside the one-cycle grant loop.
+Our macro models return the old value. Test mode holds every macro's enables
+low, so scan shift and capture neither write nor read the macros.
+
+Pipeline and latency
+====================
+
+Edges are counted from the one that accepts the instruction (E0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Edge
+     - Where
+     - What is registered
+   * - E0
+     - top, beside the issue pins
+     - The accepted instruction, written straight into the pending table
+       with its bank requests and merge information
+   * - E1
+     - top
+     - Grants (bank read enables and entries, crossbar operations) and the
+       dispatch command
+   * - E2
+     - each slice, at its north pins
+     - The grant and dispatch broadcast, after crossing the long axis
+   * - E3
+     - register macro
+     - Read address, sampled by the macro
+   * - E4
+     - slice, beside the macro pins
+     - Read data, 4 banks x ``LANES x 32`` bits
+   * - E5
+     - slice
+     - Collector slots, written through the crossbar
+   * - E6
+     - slice, at its south pins
+     - Operand output registers, or the special-function input register
+
+An instruction accepted at the end of cycle n has its operands on ``opd_*``
+in cycle n + 7, so its latency L is 7. An FP64 instruction with three pairs
+needs six bank reads, and since two pairs at most fit in the four banks in
+one cycle, its reads take two cycles and L is 8. Both are one cycle inside
+the limits of 8 and 9. We keep that spare cycle for timing closure. It is
+used only with a run record that shows why.
+
+The latency limits bind the operand port and are measured on instructions
+issued alone. With a back-to-back FP64 stream the pending table fills and
+acceptance-to-delivery grows to about 15 cycles, which is queueing rather
+than latency. The special-function result leaves ``SFU_LAT`` = 12 edges after
+the unit captures its arguments at E6, which gives 19 cycles from acceptance
+at ``LANES = 4``.
+
+Throughput
+----------
+
+A stream of conflict-free FP32 instructions is delivered one a cycle, so 256
+of them take 256 cycles from the first delivery to one past the last. FP64
+instructions are dispatched at least two cycles apart, so 256 of them take
+255 x 2 + 1 = 511 cycles. Special-function instructions are dispatched at
+least ``LANES`` cycles apart because the unit takes one lane a cycle, so 256
+of them take 255 x 4 + 1 = 1,021 cycles at ``LANES = 4``. These are the
+limits of the workload run, so a single lost cycle fails it.
+
+Arbitration and collector allocation
+====================================
+
+The grant loop closes in one cycle (E0 to E1) inside the top's arbiter. The
+arbiter sees the pending table (four entries in age order) and grants each
+bank to its oldest request. Pair reads and single reads carry equal weight.
+We chose age alone over any weighting because it keeps the loop to one
+priority chain per bank, bounds the wait of every read by the table depth,
+and keeps the order of read completion close to acceptance order. A pair
+takes both of its banks in one cycle when both are free, and otherwise one
+half at a time, so a single read never waits for a pair to find both banks
+free at once. Equal sources of one instruction are merged into one read,
+which keeps instructions such as ``r3 = r8 * r8 + r1`` at full rate. The
+exact rules are in the interface document, section Arbitration and
+collectors, and the testbench has a case for each.
+
+The grants cross up to about 480 um from the arbiter at the middle of the
+north strip to the farthest slice between E1 and E2. That stage holds only
+flop-to-flop wire and repeaters, so nothing else may be added to it.
+
+Each slice has a pool of three collectors, used with the same index in every
+slice. A collector is allocated at an instruction's first grant and is busy
+only from its first slot write (E5) to its dispatch (E6 or later). The
+output registers sample the old slot contents at the edge at which new data
+lands, so one collector can turn over every cycle. Had collectors been
+allocated at acceptance, three of them would have held the FP32 rate well
+below one instruction a cycle. Dispatch follows acceptance order, FP64
+instructions leave at least two cycles apart and special-function
+instructions at least ``LANES`` cycles apart. A special-function instruction
+copies its source into the unit's input register at dispatch, so its
+collector is free at once and cannot be overwritten while the unit still
+takes lanes from it.
+
+Writeback
+=========
+
+Writeback is registered at the top beside the north pins above its slice
+(W0), again at the slice's north pins (W1), and written into the macros at
+W2. The valid, width and destination are registered once in the middle of the
+north strip and broadcast, like the grants. An instruction accepted at edge t
+makes its first read at t + 3, so it sees every writeback accepted at t or
+earlier.
+
+A writeback to a register that an accepted instruction has not read yet is a
+hazard that the issue side avoids. The block helps it with ``iss_rd_done``,
+which reports read completion in acceptance order and names the youngest
+instruction whose reads, and those of every older one, have all been
+granted. One tag a cycle is enough because the report is cumulative, even
+when several instructions finish in one cycle.
+
+Special-function unit
+=====================
+
+Each slice has one fully pipelined unit that takes one lane a cycle, so a
+warp's special-function instruction occupies it for ``LANES`` cycles. The
+argument is the low 32 bits of source 0 (FP32). The unit reduces the
+argument, indexes its 256 x 64 coefficient table with the function code and
+the leading bits of the reduced argument, and evaluates
+``C0 + C1*x + C2*x*x`` in fixed point before normalizing. The results of
+one instruction are presented together once its last lane is done.
+
+The function domains, the table layout, the special cases and the error
+bound are open until the unit and its reference model have landed. They
+will be written here from that model, which also generates the table image.
+
+The table image is generated by a committed Python script and loaded at boot
+over AHB-Lite, broadcast to all eight tables. A table-valid status bit,
+readable over AHB-Lite and the TAP, is set by a complete load and cleared by
+a core reset and by BIST, which overwrites the table. While it is clear,
+every lane's result is the canonical quiet NaN ``32'h7FC0_0000``, and so are
+the results of the reserved function codes 6 and 7.
+
+The table is a single-port macro shared by the unit and the AHB-Lite path.
+The control block sends a table access only in a cycle in which it cannot
+meet a table read of an instruction already dispatched, and the scheduler
+holds further special-function dispatches while an access waits. An access
+registered at edge v reaches the table at v + 3, and the last table read of
+a special-function instruction dispatched at edge u falls at
+u + 4 + ``SFU_TBL_OFFSET`` + ``LANES``. The access is therefore sent once
+v >= u + 2 + ``SFU_TBL_OFFSET`` + ``LANES``, at most 7 core cycles after the
+last dispatch at ``LANES = 4``. A stream of special-function instructions
+loses only the dispatch slots that the access holds up.
+
+Test
+====
+
+Scan
+----
+
+Each slice has four scan chains and the top eight of its own. All chains are
+placement-ordered and each is within 2% of the longest at its level. The top
+ports ``scan_in[39:0]`` and ``scan_out[39:0]`` carry the top's chains as 0 to
+7 and chain ``c`` of slice ``s`` as ``8 + 4*s + c``. A lockup latch sits
+wherever a chain crosses a clock domain or a slice boundary. Stitching must
+stay under 3% of the routed signal wirelength. The reset synchronizers and
+the TAP controller are left out of the chains.
+
+The scan ports are declared in the RTL from the start, so that the views and
+the RTL agree. Flops are swapped to scan flops after the floorplan and
+stitched by location after global placement. The clock gates use the ICG's
+test enable, driven by ``scan_en``.
+
+In shift, ``scan_en`` is high and the core and fabric clock ports run at
+200 MHz. In capture (launch on capture at the functional rates)
+``test_mode`` is high. Test mode holds every macro enable low, so the macros'
+outputs would stand still and the crossbar behind the read-data registers
+could not be launched. In capture mode the read-data registers therefore
+load a fold of the macro's multiplexed inputs (address, data and mask bits
+combined by exclusive-or onto the 64 read-data bits). That makes the
+crossbar launchable and the macro input multiplexers observable. The table
+macro's read-data register works the same way.
+
+BIST
+----
+
+The BIST controller at the top runs March C- on all 72 macros in parallel,
+at the core clock. It broadcasts operation, address, data pattern, mask
+pattern and expected pattern through pipeline registers to each slice. A
+collar in each slice compares the read data against the expected pattern,
+one edge after the read-data register, and keeps a sticky fail bit per
+macro. The register macros have 128 entries, so their collars skip the
+operations whose address has bit 7 set, where they would alias entry 0.
+
+March C- does not test the write masks. After it, the controller runs
+masked-write passes over the 128 entries of the register macros, which the
+table collar ignores:
+
+#. clear every entry;
+#. write ones under mask pattern ``P`` (``64'h5555_5555_5555_5555``);
+#. read, expecting ``P``;
+#. clear every entry;
+#. write ones under ``~P``;
+#. read, expecting ``~P``.
+
+The run's length follows from the two parts. March C- has ten operations an
+address (one write, four read-write pairs and one read), so 256 addresses
+take 2,560 cycles. The mask passes take 6 x 128 = 768 cycles. With the
+broadcast and read pipelines and the idle drain the run takes about 3,400
+cycles from start to done, against the limit of 5,000.
+
+A BIST start is taken only when the block is idle. The block lowers
+``iss_ready`` and ``wb_ready``, drains, switches the macro inputs to the BIST
+path, runs, and switches back. The run leaves the register file and the
+tables undefined and clears the table-valid bit, so the table must be loaded
+again. BIST is started and read through both the TAP and AHB-Lite, and the
+result is 72 per-macro pass and fail bits. Two starts that meet are served
+by one run. The macro models read a fault-injection variable from a
+testbench package, so the testbench can show that a broken macro fails and
+that only its own bit is set.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and
+the instructions IDCODE, BIST_START, BIST_STATUS and BYPASS. Its update
+requests cross into the core through synchronizers, and an update of a
+core-side register is ignored while the core is in reset. The codes and register layouts are in the interface
+document.
+
+Floorplan
+=========
+
+Slice
+-----
+
+A slice is near square, about 120 um on a side at ``LANES = 4``.
+Utilization counts standard-cell area (taps, buffers and the clock tree
+included, fill and decap not) plus macro area, over core area, and it is
+measured on the routed slice. Its target is 62%.
+
+The outline is sized from the cell estimate with an allowance for scan
+flops, the clock tree and repair, which added 20 to 35% of cell area on
+earlier ASAP7 blocks. A slice has about 6,400 flops (the collectors alone
+hold 3 x 3 x 4 x 64 = 2,304 bits, the operand outputs 768 and the read data
+512) and about 34,000 other cells, mostly crossbar multiplexers and the
+unit's multipliers. At 0.29 um² a flop and about 0.08 um² for the rest,
+that is about 4,600 um², or 0.115 um² a cell. The swap to scan flops
+(0.36 um²) is part of the allowance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Standard cells, 40,000 at 0.115 um²
+     - 4,600 um²
+   * - Allowance for scan, clock tree and repair, 30%
+     - 1,380 um²
+   * - Register macros, 8 x 8.36 x 33.6 um
+     - 2,247 um²
+   * - Table macro, 16.72 x 42.0 um
+     - 702 um²
+   * - Total
+     - 8,929 um²
+   * - Core area at 62%
+     - 14,400 um² (120 x 120 um)
+
+Sizing at 62% from the first synthesis alone would end near 73% once scan,
+the tree and repair are added, so the outline carries the allowance and is
+corrected after the first routed run.
+
+The register macros stand in one row along the north edge, upright, in
+pairs whose pin edges face a shared logic channel. Every signal pin of the
+macro is on M4 on one long edge, so the west macro of a pair is mirrored
+about its vertical axis. Macros are never turned by 90 degrees, since their
+pins would then leave M4's direction. Lanes 0 and 1 of the four banks sit in
+the west half and lanes 2 and 3 in the east half, so each half's crossbar
+serves only its own lanes and its writeback and operand pins line up north
+and south. Banks 0 and 1, and banks 2 and 3, stand side by side, because
+pair reads use them together.
+
+Each pair channel holds the read-data registers, the BIST multiplexers and
+the hold buffers that the macros' 50 ps hold time needs. Its width comes
+from the nets that leave it vertically, on M3 (36 nm pitch) and M5 (48 nm
+pitch). A pair sends 128 read-data bits south and takes 128 write-data bits
+and about 40 address and control nets, about 300 nets in all. An 11 um
+channel has 305 M3 and 229 M5 tracks. We count half of M3 as taken by the
+cells' own wiring and a tenth of M5 by straps, which leaves about 360
+tracks, or 83% use. Its cells (128 read-data flops, about 280 multiplexers
+and 560 hold buffers) need about 125 um², a third of its 370 um². The row is
+4 x (8.36 + 11 + 8.36) = 110.9 um wide, which leaves about 3 um between
+pairs inside the 120 um slice. Those gaps hold no cells and stay well under
+the 12 um limit for plain channels.
+
+The 16.72 um table macro does not fit in the row. Beside four register
+macros it would leave 5.84 um for three pin channels of about 420 pins each.
+It stands on the east edge below the row instead, with its pins facing west
+into the special-function unit. The crossbar and collectors fill the middle,
+and the operand output registers form a band along the south edge. Test
+pins are on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Slice edge
+     - Ports
+     - Pins
+   * - North
+     - ``wb_`` (271), ``rd_`` (32), ``xb_`` (45), ``dsp_`` (27), ``tbl_``
+       (139), ``bist_`` (27), ``clk``, ``rst_n``, ``rst_done``
+     - 544
+   * - South
+     - ``opd_`` (790), ``sfu_`` (148)
+     - 938
+   * - West
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 10
+
+The 938 south pins over 120 um give 7.8 pins a micron, one pin every 128 nm,
+which is between two and three M5 tracks.
+
+Top
+---
+
+The top is one row of eight slices along its long axis. Slices sit 4 um
+apart and about 6 um above the south edge, where a strip holds the output
+port buffers. A north strip about 24 um tall holds the issue register,
+pending table, arbiter and collector allocation at its middle, the writeback
+registers above each slice, and the east-west grant and BIST buses on M4 and
+M6. The west end, about 40 um wide, holds the TAP, the AHB-Lite slave, the
+BIST controller and the test pins. Over the slices the top routes only on
+M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Dimension
+     - Value
+   * - Width: 40 + 8 x 120 + 7 x 4 um
+     - 1,028 um, about 1,030 um
+   * - Height: 6 + 120 + 24 um and margins
+     - about 152 um
+   * - Aspect ratio
+     - 1,030 / 152 = 6.8, about 7:1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Top edge
+     - Ports
+     - Pins
+   * - North
+     - ``iss_`` (91), ``wb_`` (2,092)
+     - 2,183
+   * - South
+     - ``opd_`` (6,336), ``sfu_`` (1,168)
+     - 7,504
+   * - West
+     - clocks and resets (4), ``ahb_`` (86), TAP (5), scan (82)
+     - 177
+
+The south pins face the slices, 938 under each, at the same pitch as the
+slice's own south edge. The issue pins sit at the middle of the north edge
+beside the pending table, and the writeback data pins above their slices.
+The top's own cells need far less than its 41,000 um² outside the slices.
+Its outline is set by the slice row and the pins.
+
+Power
+=====
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power. A slice has M1 and M2 rails, M5 straps, and M6 straps that are
+its supply pins. Its macros' M4 supply pins join the M5 straps. The top adds
+M7 straps that land on the slices' M6 pins, then M8 and M9 straps, fed from
+bumps on a 50 um grid over the whole top with VDD and VSS alternating in a
+checkerboard. Each bump feeds its own rail's M9 straps over its pad
+footprint, so the analysis has several source points per bump rather than
+one at its centre.
+
+Static drop is at most 3% per rail at 1.25 times the heavier of the
+sustained FP64 workload, the sustained special-function workload and scan
+shift. Static drop scales with current, so that is 3 / 1.25 = 2.4% at the
+workload's own power. Drops of the two levels add, so we split it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Share
+     - Drop
+     - At 0.63 V
+   * - Whole block, at 1.25 x load
+     - 3.0%
+     - 18.9 mV
+   * - Whole block, at the load
+     - 2.4%
+     - 15.1 mV
+   * - Top
+     - 2.0%
+     - 12.6 mV
+   * - Each slice
+     - 0.4%
+     - 2.5 mV
+
+The top takes the larger share because its current comes down from the
+bumps through M9, M8 and M7 for every slice. The design review found that
+with point sources at the bump centres the top's drop from the slices' macro
+power alone would pass 1.9%, so the top takes 2.0% and the bump feed is
+spread over the pad footprint. A slice's
+current reaches its cells from M6 straps a few microns away, so 0.4% is
+enough for it. The M8 and M9 strap widths are sized on a trial grid at the
+first full pass.
+
+Each register macro counts 1.8 mW and each table macro 1.0 mW while active,
+and 0.1 mW idle, so a slice's macros take 8 x 1.8 + 1.0 = 15.4 mW and the
+block's 123 mW. The kit's Liberty power for these macros is a placeholder, so
+their power comes from the configured per-macro figures, with run-time copies
+of the macro views whose power tables are removed. The workload run prints
+the start and end of each phase, and power is taken over the heavier of the
+FP64 and special-function phases, never averaged over lighter ones. Scan
+shift power is measured by our own simulation and compared with the
+functional workload.
+
+Timing
+======
+
+At the slow corner (SS, 0.63 V, 100 C) a register-to-register path at
+0.833 ns keeps 833 - 25 - 60 = 748 ps, about 750 ps, for logic and wire once
+the 25 ps setup uncertainty (3%) and a flop's clock-to-Q and setup (about
+60 ps) are taken off. ASAP7 gates take 15 to 25 ps at SS, so a stage holds
+about 30 to 40 gate delays, less the 5% derates on cells and nets. Paths from
+a register macro lose its 218 ps clock-to-output and paths into it its 50 ps
+setup, and the macros take a 10% derate because they have a typical view
+only.
+
+The known critical paths are the grant loop, the E1 to E2 long-axis stage,
+the crossbar with its BIST multiplexer and a fan-out of 4 to 18 per bit, the
+special-function multipliers, and writeback from the pins with its 415 ps
+input delay. Long paths are fixed in the RTL first. SLVT cells stay at or
+under 25% at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Port
+     - External delay
+     - Left inside the block
+   * - Issue inputs
+     - 375 ps
+     - 833 - 375 - 25 - 30 = 403 ps to the pending table register
+   * - Writeback inputs
+     - 415 ps
+     - 833 - 415 - 25 - 30 = 363 ps to the W0 registers above each slice
+   * - Operand and result outputs
+     - 335 ps
+     - 833 - 335 - 25 - 45 = 428 ps from the slice's output registers
+   * - AHB-Lite, both ways
+     - 1.0 ns
+     - 2,000 - 1,000 - 60 - 30 = 910 ps on ``fabric_clk``
+   * - JTAG pins
+     - 5 ns
+     - a quarter of the 20 ns ``tck`` period each way
+   * - Scan ports
+     - 40% of the clock
+     - 60% of the clock that times them
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and clocks by
+``BUFx4_ASAP7_75t_R``. Outputs see 4 fF, and AHB-Lite, JTAG and scan outputs
+10 fF. The slice's own port budgets follow from the top's floorplan. Every
+slice input and output is registered at the slice's edge, so the top gets
+most of each period for clock-to-Q and the repeated wire along the long
+axis. The slice figures are open until the slice constraints have landed.
+
+Verification
+============
+
+The self-checking testbench drives ``opc_top`` and tests the slices in
+place. Its workload run issues 256 conflict-free FP32, then 256 FP64, then
+256 special-function instructions back to back, then instructions alone with
+and without pairs over two cycles, and prints these figures, each counted at
+the south port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE fp32_cycles N``
+     - first to one past the last FP32 delivery
+     - 256
+   * - ``FIGURE fp64_cycles N``
+     - the same for FP64
+     - 511
+   * - ``FIGURE sfu_cycles N``
+     - the same for special-function results
+     - 1,021
+   * - ``FIGURE latency_cycles N``
+     - longest L of instructions issued alone and read in one cycle
+     - 8
+   * - ``FIGURE pair_latency_cycles N``
+     - longest L of FP64 instructions issued alone over two cycles
+     - 9
+   * - ``FIGURE bist_cycles N``
+     - BIST start to done
+     - 5,000
+
+The workload run also gives the activity for power. Other runs cover random
+traffic with conflicts and writebacks, the special-function unit against the
+model, BIST with and without injected macro faults, AHB-Lite and TAP access,
+and each reset alone in mid-traffic, all together, at its minimum length and
+with an access in the first cycle after it ends.
