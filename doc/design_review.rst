@@ -1,0 +1,189 @@
+=====================
+Design review
+=====================
+
+Before design work began, the plan was reviewed against the requirements
+by readers who had no part in writing it. They worked concrete cases through
+it and recomputed its budgets, and reported only faults they could show.
+Rows 1 to 19 are their findings. Rows 20 onwards were found by the project
+on a later reading of the plan and get the same treatment. Every fix is in
+the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Issue registered at E0 and operands at E7 make eight registers, so FP32
+       took exactly 8 cycles and an FP64 instruction over two cadences 9, or
+       10 with a split pair.
+     - serious
+     - The accepted instruction is written straight from the pins into the
+       pending table at E0 and grants are registered at E1, giving 7 and 8.
+     - ``latency_cycles`` and ``pair_latency_cycles`` in the workload run
+   * - 2
+     - In a back-to-back FP64 stream the pending table fills and acceptance
+       to delivery reached 15 cycles, so the latency limit failed by
+       construction.
+     - serious
+     - Latency is measured on instructions issued alone, "no bank conflict"
+       covers the reads of other instructions, and the limits bind the
+       operand port. The special-function latency is stated on its own.
+     - The workload run's instructions issued alone
+   * - 3
+     - At ``LANES = 2`` four macros served four warp lanes in two beats with
+       no beat bit in the entry, so lanes 2 and 18 shared every bit.
+     - serious
+     - At ``LANES = 2`` the SIMD, the warp and the ports are 16 lanes wide,
+       the 512 registers fit in half the macros, and the pipeline is
+       unchanged.
+     - A testbench run at ``LANES = 2`` (open)
+   * - 4
+     - Writebacks sampled in the cycles after ``rst_n`` rose reached slices
+       still in reset, and AHB-Lite writes completed while the core was in
+       reset.
+     - serious
+     - ``wb_ready`` added, both readies wait for reset-done from every
+       slice, core-side AHB-Lite accesses end in ERROR during a core reset,
+       the TAP ignores core-side updates, and minimum reset lengths are
+       given.
+     - The reset runs, with assertions that no transfer is taken in reset
+   * - 5
+     - A BIST from the TAP left the table at the March background, a BIST
+       during traffic put March data into collectors with ``opd_valid``
+       high, and scan shift could write the table through its clock gate's
+       test enable.
+     - serious
+     - BIST starts only when idle, BIST and reset clear ``tbl_valid``, test
+       mode holds every macro enable low, and the result with no valid table
+       is stated.
+     - A BIST run during traffic, a table-valid check after BIST, and the
+       scan shift simulation
+   * - 6
+     - Four register macros and the 16.72 um table macro left 5.84 um for
+       three pin channels of 420 pins each in the east half of the row.
+     - serious
+     - The table macro moves to the east edge below the row, and each pair
+       channel is about 11 um wide.
+     - The placed slice, its layout picture and the floorplan check in CI
+   * - 7
+     - With point sources at the bump centres, the top's drop from the
+       slices' macro power alone came to 2.1% against a share of 1.9%.
+     - serious
+     - Each bump feeds its rail's straps over its pad footprint, the M8 and
+       M9 straps are sized on a trial grid, and the split is 2.0% top and
+       0.4% slice.
+     - The sign-off IR check at both levels and the trial grid run
+   * - 8
+     - The special-function phase is 57% of the workload run and reads the
+       banks at a quarter rate, so an average over the run under-reported
+       the FP64 phase.
+     - serious
+     - The workload run prints each phase's start and end, and power is
+       windowed on the heavier of the FP64 and special-function phases.
+     - The power report, which names its window, and a comparison of both
+       phases and scan shift
+   * - 9
+     - Detecting a read that meets a writeback's macro write put the
+       ``wb_dst`` pins (415 ps input delay) inside the one-cycle grant loop,
+       yet legal traffic never triggers it.
+     - serious
+     - The check is dropped. The interface document gives the outcome (old
+       or new value) and the testbench asserts the issue-side rule.
+     - That assertion, in every run
+   * - 10
+     - The locked cell counts (80,000 and 50,000) are twice the estimates,
+       so the size check admits 120,000 and 75,000 synthesized cells.
+     - serious
+     - None. The figure is a ceiling, since synthesis settings alone move
+       the count by half. ``LANES`` is set at the first synthesis to come
+       nearest 345,000 cells, and the sign-off capacity of about 110,000
+       cells a level is checked there.
+     - The first synthesis record
+   * - 11
+     - ``iss_rd_done`` carried one tag a cycle while up to four
+       instructions can finish reading together.
+     - minor
+     - It reports in acceptance order and names the youngest instruction
+       whose reads and those of all older ones are done.
+     - A case with two instructions finishing in one cycle
+   * - 12
+     - A register named twice was read twice, so ``r3 = r8 * r8 + r1`` ran
+       at half rate.
+     - minor
+     - Equal sources are merged and one read fills every slot.
+     - A full-rate stream of such instructions
+   * - 13
+     - Special-function sources could be overwritten when a collector was
+       reallocated while the unit still took lanes from it.
+     - minor
+     - The unit copies all its sources at dispatch.
+     - A special-function instruction followed by an FP32 stream
+   * - 14
+     - The broadcast March aliased the 128-entry macros, so address 128
+       read entry 0.
+     - minor
+     - Register collars skip addresses with bit 7 set.
+     - The BIST pass run
+   * - 15
+     - The single-port table had no free slot for AHB-Lite during a
+       special-function stream.
+     - minor
+     - The access waits for dispatched special-function reads, and further
+       dispatches wait for the access.
+     - A table readback during a special-function stream
+   * - 16
+     - The TAP reset needed ``tck``, so a BIST-start bit could stay random
+       with ``tck`` idle.
+     - minor
+     - ``trst_n`` clears the TAP asynchronously.
+     - Gate simulation from all ones, and a TAP reset with ``tck`` stopped
+   * - 17
+     - The throughput limits held only at ``LANES = 4``.
+     - minor
+     - Resolved by row 3, which keeps the instruction rates at
+       ``LANES = 2``.
+     - As row 3
+   * - 18
+     - FP64 and special-function limits of 512 and 1,024 let one and three
+       lost cycles through.
+     - minor
+     - The limits are 511 and 1,021.
+     - ``fp64_cycles`` and ``sfu_cycles`` in the workload run
+   * - 19
+     - Sizing the outline at 62% from the first synthesis would end near 73%
+       once scan, the clock tree and repair are added.
+     - minor
+     - Utilization is measured on the routed slice, and the outline carries
+       an allowance that is corrected after the first routed run.
+     - The utilization script on the routed slice
+   * - 20
+     - At-speed capture could not launch into the crossbar, because test
+       mode holds the macros disabled and their outputs feed the crossbar's
+       launch registers.
+     - serious
+     - In capture mode the read-data registers load an exclusive-or fold of
+       the macro's multiplexed inputs, which also makes both legs of every
+       BIST multiplexer observable.
+     - Capture-mode timing at both levels and the scan shift simulation
+   * - 21
+     - BIST never tested the write masks, so a mask bit stuck enabled would
+       pass and corrupt predicated writes.
+     - serious
+     - Masked-write passes follow March C- on the register macros (about
+       3,400 cycles in all).
+     - The BIST run with an injected write-mask fault
+   * - 22
+     - An AHB-Lite write in the first ``hclk`` cycle after ``hresetn`` rose
+       was lost with an OKAY response, because the slave was still held by
+       its synchronized reset.
+     - serious
+     - The address phase is captured by flops that use ``hresetn`` directly
+       as their synchronous reset, and the data phase is held with
+       ``ahb_hreadyout`` low until the internal reset ends.
+     - The fabric reset run with a write in the first cycle after release
