@@ -1,0 +1,48 @@
+// Behavioural model of the single-port 256 x 64 table macro
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  import opc_fault_pkg::*;
+
+  localparam int WORDS = 256;
+
+  logic [63:0] memory [WORDS];
+  string instance_path;
+
+  initial begin
+    instance_path = $sformatf("%m");
+  end
+
+  // A write leaves rd_out unchanged, as does an idle cycle.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= stored_word(addr_in);
+    end
+  end
+
+  // Fault injection
+  // The macro has no write mask, so only the stored-bit faults apply here.
+  function automatic logic [63:0] stored_word(logic [7:0] address);
+    logic [63:0] word;
+    word = memory[address];
+    if (fault_selects(instance_path) && (fault_bit / 64 == int'(address))) begin
+      if (fault_kind == FAULT_STUCK_AT_0) begin
+        word[fault_bit % 64] = 1'b0;
+      end
+      if (fault_kind == FAULT_STUCK_AT_1) begin
+        word[fault_bit % 64] = 1'b1;
+      end
+    end
+    return word;
+  endfunction
+
+endmodule
