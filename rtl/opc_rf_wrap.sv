@@ -45,6 +45,7 @@ module opc_rf_wrap
   logic               read_clock;
   logic               write_clock;
   logic [63:0]        macro_data;
+  logic               fresh_data;
   logic [63:0]        fold;
 
   function automatic logic [63:0] pattern_word(logic [1:0] code);
@@ -101,8 +102,20 @@ module opc_rf_wrap
   // Read data register with capture fold
   assign fold = write_data ^ write_mask ^ 64'({write_enable, read_enable, write_entry, read_entry});
 
+  // The macro holds its output between reads, so the register loads only
+  // after a read. That lets synthesis gate its clock.
   always_ff @(posedge clk) begin
-    rd_data <= test_mode ? fold : macro_data;
+    if (!rst_n) begin
+      fresh_data <= 1'b0;
+    end else begin
+      fresh_data <= macro_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_mode || fresh_data) begin
+      rd_data <= test_mode ? fold : macro_data;
+    end
   end
 
   // Collar

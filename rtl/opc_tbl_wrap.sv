@@ -44,6 +44,7 @@ module opc_tbl_wrap
   logic        macro_enable;
   logic        macro_write;
   logic        macro_clock;
+  logic        fresh_data;
   logic [63:0] fold;
 
   function automatic logic [63:0] pattern_word(logic [1:0] code);
@@ -104,7 +105,17 @@ module opc_tbl_wrap
   assign fold = write_data ^ 64'({enable, write, address});
 
   always_ff @(posedge clk) begin
-    rd_data <= test_mode ? fold : sfu_rd_data;
+    if (!rst_n) begin
+      fresh_data <= 1'b0;
+    end else begin
+      fresh_data <= macro_enable && !macro_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_mode || fresh_data) begin
+      rd_data <= test_mode ? fold : sfu_rd_data;
+    end
   end
 
   // Collar
