@@ -4,8 +4,8 @@
 // until the collector's last slot write has landed. One edge earlier it is
 // decoded into a one-hot collector select per half of the slice, so that the
 // output registers see a three-way AND-OR. A special-function instruction goes
-// to the unit instead, which captures source 0 at the same edge, and leaves
-// the operand outputs unchanged.
+// to the unit instead, which captures the low word of source 0 at that edge,
+// and the operand outputs keep their last values.
 module opc_dispatch
   import opc_pkg::*;
 (
@@ -66,6 +66,8 @@ module opc_dispatch
   logic [NSRC*LANES*64-1:0]     selected;
 
   // E2 to E4 command registers
+  // Stages are named after what the read path does at the same edge: pin (E2),
+  // macro (E3), data (E4) and slot (E5).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pin <= 1'b0;
