@@ -742,10 +742,33 @@ under 25% at each level.
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and clocks by
 ``BUFx4_ASAP7_75t_R``. Outputs see 4 fF, and AHB-Lite, JTAG and scan outputs
-10 fF. The slice's own port budgets follow from the top's floorplan. Every
-slice input and output is registered at the slice's edge, so the top gets
-most of each period for clock-to-Q and the repeated wire along the long
-axis. The slice figures are open until the slice constraints have landed.
+10 fF.
+
+The slice's own port budgets follow from the top's floorplan. Every slice
+input and output is registered at the slice's edge, so the top gets most of
+each period for clock-to-Q and the repeated wire along the long axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Slice port
+     - External delay
+     - Split
+   * - North inputs
+     - 580 ps
+     - The top's register and up to 480 um of repeated wire take 580 ps, and
+       833 - 580 - 25 - 30 = 198 ps is left for the slice's pin register
+   * - North outputs
+     - 550 ps
+     - The return path to the control block, registered once at the top
+   * - South outputs
+     - 450 ps
+     - 450 - 335 = 115 ps for the 6 um strip and the top's port buffer,
+       and 833 - 450 - 25 - 45 = 313 ps for the slice
+   * - Scan ports
+     - 40% of the clock
+     - As at the top
 
 Verification
 ============
