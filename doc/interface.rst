@@ -508,7 +508,8 @@ count from the first delivery to one past the last is 256, 511 and 1021 at
 ``LANES = 4``.
 
 An instruction with no sources enabled still takes a collector and is
-delivered in order with zero operands.
+delivered in order with zero operands. It counts as read from the edge that
+accepts it.
 
 Writeback
 =========
@@ -921,11 +922,14 @@ driven from a register.
    * - ``rst_n``
      - 1
      - in
-     - Synchronous core reset from the top, active low
+     - Synchronous core reset from the top, active low. One edge low
+       clears the slice.
    * - ``rst_done``
      - 1
      - out
-     - The slice's reset has passed through every pipeline
+     - The slice's reset has passed through every pipeline. It follows
+       ``rst_n`` two edges later, because one registered copy of ``rst_n``
+       resets every pipeline of the slice at the same edge.
    * - ``test_mode``
      - 1
      - in
@@ -1101,5 +1105,6 @@ the low 32 bits of source 0 of each lane into the unit at E6, and
 A writeback registered at the slice's pins at edge W1 is written at the next
 edge. A table access registered at the pins at edge p is sampled by the table
 at p + 1, and its read data is registered on ``tbl_rdata`` at p + 2. BIST
-operations take the same path, and each collar compares read data one edge
-after its read-data register.
+operations take the same path. Each collar compares the word in its
+read-data register with the expected pattern, two edges after the slice
+registered the read, and sets its sticky fail bit at the next edge.
