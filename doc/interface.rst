@@ -520,10 +520,11 @@ macros at edge w + 2. Every lane whose ``wb_mask`` bit is set is written.
 An instruction accepted at edge t makes its first read at edge t + 3, so it
 sees every writeback accepted at edge t or earlier.
 
-``wb_ready`` does not depend on ``wb_valid``, and neither ready looks at its
-valid in a cycle in which it is low, so the sender may change or withdraw an
-offer that has not been taken. It is high in normal operation,
-so the pipes may write back one warp register (or pair) every cycle.
+``wb_ready`` is high in normal operation, so the pipes may write back one
+warp register (or pair) every cycle. Neither ``wb_ready`` nor ``iss_ready``
+depends on its valid, and neither port looks at its valid in a cycle in which
+its ready is low, so the sender may change or withdraw an offer that has not
+been taken.
 
 Writeback hazard rule
 ---------------------
