@@ -662,9 +662,11 @@ AHB-Lite registers
 ==================
 
 All registers are 32 bits wide and take word accesses only. Registers marked
-"core" live in the core clock domain. An access to them crosses to
-``core_clk`` by a request and acknowledge handshake, with ``ahb_hreadyout``
-low meanwhile. Registers marked "fabric" answer with no wait state.
+"fabric" answer after one wait state. Registers marked "core" live in the
+core clock domain, and an access to them crosses to ``core_clk`` by a
+four-phase request and acknowledge handshake, with ``ahb_hreadyout`` low
+until the answer returns. Such an access takes several ``hclk`` cycles, and
+the testbench must not assume a fixed number of wait states.
 
 .. list-table::
    :header-rows: 1

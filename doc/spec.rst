@@ -48,8 +48,8 @@ writeback and operand ports narrow to 16 lanes, the register file keeps its
 as they are. The lane rates then halve and the total comes near 230,000
 cells.
 
-The top holds the issue register, the pending table, the arbiter and
-collector allocation, the writeback registers, and at its west end the
+The top holds the pending table, which is written straight from the issue
+pins, the arbiter and collector allocation, the writeback registers, and at its west end the
 control block (``opc_ctrl``) with the AHB-Lite slave, the TAP, the BIST
 controller, the table load control and the clock-domain crossings. Each
 slice holds its lanes of the four register banks, the crossbar, three
@@ -89,8 +89,10 @@ Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are
 asserted asynchronously and released through a reset synchronizer
 (``opc_rst_sync``) in their own domain. Every other flop uses the
 synchronized reset as a synchronous reset or has none, because ASAP7 has no
-scan flop with an asynchronous clear. The slices get a pipelined copy of the
-core reset on their ``rst_n`` port. The TAP controller and its update
+scan flop with an asynchronous clear. The synchronized core reset is
+registered at the middle of the north strip, again above each slice, and
+once more at the slice's pins, and that last copy resets every pipeline of
+the slice at the same edge. The TAP controller and its update
 registers are the exception. They are cleared asynchronously by ``trst_n``,
 since ``tck`` may stand still during a TAP reset. They and the reset
 synchronizers are kept out of the scan chains.
@@ -118,9 +120,9 @@ block has 72 macros. Predication uses the write mask, whose 32 bits for a
 lane all follow that lane's ``wb_mask`` bit.
 
 Both clocks of a register macro are ``core_clk``, each behind its own clock
-gate (``opc_icg``). Every macro sits
-behind a wrapper module that also holds its BIST multiplexers, so the macro's
-pins see either the functional or the BIST path.
+gate (``opc_icg``). Every macro sits behind a wrapper module that also holds
+its BIST multiplexers, so the macro's pins see either the functional or the
+BIST path.
 
 A read and a write of one entry at one edge can only come from a writeback
 to a register that an accepted instruction has still to read. The issue side
