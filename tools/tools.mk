@@ -1,0 +1,22 @@
+# Tool command lines, included by the project Makefile
+
+THREADS ?= 6
+
+# Synthesis reads the SYNTH_* variables that the level's rule exports
+# (tools/README.rst lists them) and writes into $(SYNTH_OUT).
+synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# Layout script in OpenROAD Tcl: $(call layout,SCRIPT,LOG)
+layout = laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+# Simulation and the equivalence check
+SIMULATE = poppy sim
+VERILATE = poppy verilate
+EQUIVALENCE = eqcheck --config
+
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
