@@ -1,0 +1,66 @@
+# Denpasar-OPC build: synthesis, layout and views of the lane slice and the top
+
+SHELL := bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+PYTHON ?= python3
+
+# ASAP7 platform, used in place
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+
+# Threshold flavours: the first gives the flops and clock buffers. SLVT is
+# left to timing repair, which keeps it under a quarter of the cells.
+VT_TAGS ?= R L
+
+# Standard cells of one corner: $(call kit_libs,SS|TT|FF)
+kit_libs = $(foreach vt,$(VT_TAGS), \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+LIBS_SS := $(call kit_libs,SS)
+LIBS_TT := $(call kit_libs,TT)
+LIBS_FF := $(call kit_libs,FF)
+
+# The macros have a typical view only, which serves every corner.
+MACRO_LIBS := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram_256x64.lib
+
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_RC := $(KIT)/setRC.tcl
+
+# Cells that no stage may use: the platform's smallest drives, which crowd
+# the pins; scan flops, which only the scan swap places; and flops without a
+# scan twin, which it could not replace (the Q-output flop, asynchronous
+# set and reset, falling edge). Clock gates come only from the RTL wrapper.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL*
+
+# Content stamp of a stage's inputs. The stamp is rewritten only when the
+# inputs' content changes, so a touched but unchanged file reruns nothing.
+define content_sum
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all FORCE clean
+FORCE:
+
+include tools/tools.mk
+
+export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS KIT_RC DONT_USE THREADS
+
+include flow/slice.mk
+include flow/top.mk
+
+all: slice
+
+clean:
+	rm -rf $(BUILD)/opc_slice $(BUILD)/opc_top

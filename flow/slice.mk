@@ -1,0 +1,120 @@
+# Lane slice: synthesis, floorplan, power grid, scan, placement and views
+
+SLICE := $(BUILD)/opc_slice
+SLICE_CONFIG := flow/slice/config.tcl
+
+SLICE_RTL ?= \
+	rtl/opc_pkg.sv \
+	rtl/opc_icg.sv \
+	rtl/opc_bist_collar.sv \
+	rtl/opc_rf_wrap.sv \
+	rtl/opc_tbl_wrap.sv \
+	rtl/opc_slice_wb.sv \
+	rtl/opc_xbar.sv \
+	rtl/opc_collector.sv \
+	rtl/opc_dispatch.sv \
+	rtl/opc_sfu_reduce.sv \
+	rtl/opc_sfu_poly.sv \
+	rtl/opc_sfu_round.sv \
+	rtl/opc_sfu.sv \
+	rtl/opc_slice.sv
+SLICE_SDC ?= constraints/opc_slice_func.sdc
+
+export SLICE_OUT := $(SLICE)
+export SLICE_CONFIG
+export SLICE_SDC
+
+.PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-views \
+	slice-check slice-check-bad
+
+slice: slice-views slice-check
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-power: $(SLICE)/3_power.odb
+slice-scan: $(SLICE)/4_scan.odb
+slice-place: $(SLICE)/5_place.odb
+slice-views: $(SLICE)/opc_slice.lef $(SLICE)/opc_slice_ss.lib $(SLICE)/opc_slice_tt.lib \
+	$(SLICE)/opc_slice_ff.lib
+
+# Synthesis
+$(SLICE)/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl Makefile FORCE
+	$(content_sum)
+
+$(SLICE)/1_synth.v: export SYNTH_TOP := opc_slice
+$(SLICE)/1_synth.v: export SYNTH_RTL = $(SLICE_RTL)
+$(SLICE)/1_synth.v: export SYNTH_INCLUDE := rtl
+$(SLICE)/1_synth.v: export SYNTH_BLACKBOX :=
+$(SLICE)/1_synth.v: export SYNTH_SDC = $(SLICE_SDC)
+$(SLICE)/1_synth.v: export SYNTH_LIBS = $(LIBS_SS)
+$(SLICE)/1_synth.v: export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+$(SLICE)/1_synth.v: export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+$(SLICE)/1_synth.v: export SYNTH_RC = $(KIT_RC)
+$(SLICE)/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE)
+$(SLICE)/1_synth.v: export SYNTH_THREADS = $(THREADS)
+$(SLICE)/1_synth.v: export SYNTH_OUT := $(SLICE)/synth
+$(SLICE)/1_synth.v: $(SLICE)/synth.sum
+	$(call synthesize,$(SLICE)/synth.log)
+	cp $(SLICE)/synth/synth.v $@
+
+# Floorplan: outline, macros, pins, rows and taps
+SLICE_FLOORPLAN_INPUTS := $(SLICE)/1_synth.v $(SLICE_SDC) $(SLICE_CONFIG) flow/slice/floorplan.tcl \
+	flow/floorplan.py flow/pins.py flow/settings.py
+
+$(SLICE)/floorplan.sum: $(SLICE_FLOORPLAN_INPUTS) FORCE
+	$(content_sum)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sum
+	$(call layout,flow/slice/floorplan.tcl,$(SLICE)/2_floorplan.log)
+
+# Power grid
+$(SLICE)/power.sum: $(SLICE)/2_floorplan.odb $(SLICE_CONFIG) flow/slice/power.tcl FORCE
+	$(content_sum)
+
+$(SLICE)/3_power.odb: $(SLICE)/power.sum
+	$(call layout,flow/slice/power.tcl,$(SLICE)/3_power.log)
+
+# Scan flop swap
+$(SLICE)/scan.sum: $(SLICE)/3_power.odb $(SLICE_CONFIG) flow/slice/scan_swap.tcl FORCE
+	$(content_sum)
+
+$(SLICE)/4_scan.odb: $(SLICE)/scan.sum
+	$(call layout,flow/slice/scan_swap.tcl,$(SLICE)/4_scan.log)
+
+# Placement with scan stitching
+$(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC) $(SLICE_CONFIG) flow/slice/place.tcl \
+	flow/scan_stitch.py flow/settings.py FORCE
+	$(content_sum)
+
+$(SLICE)/5_place.odb: $(SLICE)/place.sum
+	$(call layout,flow/slice/place.tcl,$(SLICE)/5_place.log)
+
+# Views for the top, one corner a session. The views' constraints leave out
+# the input drivers, because a timing model would count them into every arc.
+$(SLICE)/views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(SLICE)/opc_slice.lef: $(SLICE)/5_place.odb flow/slice/abstract.tcl $(SLICE_CONFIG)
+	$(call layout,flow/slice/abstract.tcl,$(SLICE)/abstract.log)
+
+$(SLICE)/opc_slice_%.lib: $(SLICE)/5_place.odb $(SLICE)/views.sdc flow/slice/timing_view.tcl $(SLICE_CONFIG)
+	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
+
+# Floorplan and scan targets on the placed slice
+slice-check: $(SLICE)/5_place.odb flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --config $(SLICE_CONFIG) --def $(SLICE)/5_place.def \
+		--lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# The checker must refuse a floorplan that misses its targets: each kind of
+# miss in the bad case has to be reported, and the exit code must be 1.
+SLICE_BAD := tests/cases/floorplan_bad
+SLICE_BAD_MISSES := utilization orientation keep-out channel "pin side" layers chains balance
+
+slice-check-bad: flow/check_floorplan.py
+	@mkdir -p $(SLICE)
+	$(PYTHON) flow/check_floorplan.py --config $(SLICE_BAD)/config.tcl --def $(SLICE_BAD)/bad.def \
+		--lef $(SLICE_BAD)/cells.lef > $(SLICE)/check_bad.log; test $$? -eq 1
+	@for miss in $(SLICE_BAD_MISSES); do \
+		grep -q "^FAIL $$miss:" $(SLICE)/check_bad.log || { echo "no '$$miss' miss reported"; exit 1; }; \
+	done
+	@echo "floorplan check refused the bad case for: $(SLICE_BAD_MISSES)"
