@@ -12,8 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 
-# Threshold flavours: the first gives the flops and clock buffers. SLVT is
-# left to timing repair, which keeps it under a quarter of the cells.
+# Threshold flavours. RVT is the base and LVT serves the late paths. SLVT,
+# which may be at most a quarter of the cells, has not been needed.
 VT_TAGS ?= R L
 
 # Standard cells of one corner: $(call kit_libs,SS|TT|FF)

@@ -3,8 +3,8 @@
 
 The flops are cut into bands of equal count, one chain a band, in the order
 of the scan ports on the west edge. Each chain runs out east along the upper
-half of its band and back west along the lower half, column by column, and a
-pass of 2-opt then removes crossings. Input and output are tab-separated.
+half of its band and back west along the lower half, column by column, and
+2-opt and or-opt moves then shorten it. Input and output are tab-separated.
 """
 
 import argparse
@@ -40,8 +40,12 @@ def serpentine(points, column):
     return columns(upper, True) + columns(lower, False)
 
 
-def two_opt(path, start, end, neighbours=8, passes=6):
-    """Shorten an open path with fixed ends by reversing segments."""
+def shorten(path, start, end, neighbours=10, rounds=30):
+    """Shorten an open path with fixed ends by 2-opt and or-opt moves.
+
+    A 2-opt move reverses a segment, an or-opt move carries one to three
+    flops, either way round, to a place between two near neighbours.
+    """
     nodes = [start] + path + [end]
     count = len(nodes)
     cell = max(1e-3, math.sqrt(
@@ -52,22 +56,30 @@ def two_opt(path, start, end, neighbours=8, passes=6):
         grid.setdefault((int(p[0] / cell), int(p[1] / cell)), []).append(index)
 
     def near(index):
-        px, py = nodes[index][0], nodes[index][1]
-        gx, gy = int(px / cell), int(py / cell)
-        found = []
-        for dx in (-1, 0, 1):
-            for dy in (-1, 0, 1):
-                found += grid.get((gx + dx, gy + dy), [])
+        gx, gy = int(nodes[index][0] / cell), int(nodes[index][1] / cell)
+        for reach in (1, 2):
+            found = [other for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
+                     for other in grid.get((gx + dx, gy + dy), []) if other != index]
+            if len(found) > neighbours:
+                break
         found.sort(key=lambda other: distance(nodes[index], nodes[other]))
-        return [other for other in found if other != index][:neighbours]
+        return found[:neighbours]
+
+    def length(a, b):
+        return distance(nodes[a], nodes[b])
 
     candidates = [near(index) for index in range(count)]
     order = list(range(count))
-    for _ in range(passes):
-        position = [0] * count
-        for place, node in enumerate(order):
-            position[node] = place
+    position = list(range(count))
+
+    def renumber(low=0, high=count):
+        for place in range(low, high):
+            position[order[place]] = place
+
+    for _ in range(rounds):
         improved = False
+
+        # 2-opt
         for i in range(count - 2):
             a, b = order[i], order[i + 1]
             for c in candidates[a]:
@@ -75,14 +87,41 @@ def two_opt(path, start, end, neighbours=8, passes=6):
                 if j <= i + 1 or j >= count - 1:
                     continue
                 d = order[j + 1]
-                gain = (distance(nodes[a], nodes[b]) + distance(nodes[c], nodes[d])
-                        - distance(nodes[a], nodes[c]) - distance(nodes[b], nodes[d]))
-                if gain > 1e-9:
+                if length(a, b) + length(c, d) - length(a, c) - length(b, d) > 1e-9:
                     order[i + 1:j + 1] = order[i + 1:j + 1][::-1]
-                    for place in range(i + 1, j + 1):
-                        position[order[place]] = place
+                    renumber(i + 1, j + 1)
                     a, b = order[i], order[i + 1]
                     improved = True
+
+        # Or-opt
+        for size in (1, 2, 3):
+            i = 1
+            while i + size < count - 1:
+                segment = order[i:i + size]
+                before, after = order[i - 1], order[i + size]
+                saved = length(before, segment[0]) + length(segment[-1], after) - length(before, after)
+                best = None
+                for tip in (segment[0], segment[-1]):
+                    for c in candidates[tip]:
+                        j = position[c]
+                        if i - 1 <= j <= i + size - 1 or j >= count - 1:
+                            continue
+                        u, v = order[j], order[j + 1]
+                        for reverse in (False, True):
+                            first, last = (segment[-1], segment[0]) if reverse else (segment[0], segment[-1])
+                            gain = saved - (length(u, first) + length(last, v) - length(u, v))
+                            if gain > 1e-9 and (best is None or gain > best[0]):
+                                best = (gain, u, reverse)
+                if best is None:
+                    i += 1
+                    continue
+                _, u, reverse = best
+                del order[i:i + size]
+                place = order.index(u) + 1
+                order[place:place] = segment[::-1] if reverse else segment
+                renumber()
+                improved = True
+
         if not improved:
             break
     return [nodes[index] for index in order[1:-1]]
@@ -121,7 +160,7 @@ def main():
         band = flops[bounds[chain]:bounds[chain + 1]]
         start = ports[f"scan_in[{chain}]"]
         end = ports[f"scan_out[{chain}]"]
-        path = two_opt(serpentine(band, column), start, end)
+        path = shorten(serpentine(band, column), start, end)
         length = distance(start, path[0]) + distance(path[-1], end) + sum(
             distance(path[k], path[k + 1]) for k in range(len(path) - 1))
         total += length
