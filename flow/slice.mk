@@ -19,6 +19,8 @@ SLICE_RTL ?= \
 	rtl/opc_sfu.sv \
 	rtl/opc_slice.sv
 SLICE_SDC ?= constraints/opc_slice_func.sdc
+SLICE_SDC_FILES := $(SLICE_SDC) constraints/opc_slice_common.sdc constraints/opc_slice_ports.sdc \
+	constraints/opc_derate.sdc
 
 export SLICE_OUT := $(SLICE)
 export SLICE_CONFIG
@@ -37,7 +39,7 @@ slice-views: $(SLICE)/opc_slice.lef $(SLICE)/opc_slice_ss.lib $(SLICE)/opc_slice
 	$(SLICE)/opc_slice_ff.lib
 
 # Synthesis
-$(SLICE)/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl Makefile FORCE
+$(SLICE)/synth.sum: $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl Makefile FORCE
 	$(content_sum)
 
 $(SLICE)/1_synth.v: export SYNTH_TOP := opc_slice
@@ -57,7 +59,7 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.sum
 	cp $(SLICE)/synth/synth.v $@
 
 # Floorplan: outline, macros, pins, rows and taps
-SLICE_FLOORPLAN_INPUTS := $(SLICE)/1_synth.v $(SLICE_SDC) $(SLICE_CONFIG) flow/slice/floorplan.tcl \
+SLICE_FLOORPLAN_INPUTS := $(SLICE)/1_synth.v $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/floorplan.tcl \
 	flow/floorplan.py flow/pins.py flow/settings.py
 
 $(SLICE)/floorplan.sum: $(SLICE_FLOORPLAN_INPUTS) FORCE
@@ -81,7 +83,7 @@ $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 	$(call layout,flow/slice/scan_swap.tcl,$(SLICE)/4_scan.log)
 
 # Placement with scan stitching
-$(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC) $(SLICE_CONFIG) flow/slice/place.tcl \
+$(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/place.tcl \
 	flow/scan_stitch.py flow/settings.py FORCE
 	$(content_sum)
 
@@ -97,7 +99,8 @@ $(SLICE)/views.sdc: $(SLICE_SDC)
 $(SLICE)/opc_slice.lef: $(SLICE)/5_place.odb flow/slice/abstract.tcl $(SLICE_CONFIG)
 	$(call layout,flow/slice/abstract.tcl,$(SLICE)/abstract.log)
 
-$(SLICE)/opc_slice_%.lib: $(SLICE)/5_place.odb $(SLICE)/views.sdc flow/slice/timing_view.tcl $(SLICE_CONFIG)
+$(SLICE)/opc_slice_%.lib: $(SLICE)/5_place.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl \
+	$(SLICE_CONFIG)
 	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
 
 # Floorplan and scan targets on the placed slice
