@@ -26,12 +26,12 @@ module opc_sfu_reduce
 );
 
   // Argument fields
-  logic       sign;
-  logic [7:0] biased;
+  logic        sign;
+  logic [7:0]  biased;
   logic [22:0] mantissa;
-  logic       is_zero;
-  logic       is_inf;
-  logic       is_nan;
+  logic        is_zero;
+  logic        is_inf;
+  logic        is_nan;
 
   assign sign = in_arg[31];
   assign biased = in_arg[30:23];
