@@ -1,0 +1,81 @@
+# Top level: synthesis with the slice as a black box, floorplan, power grid,
+# scan swap and placement with stitching
+
+TOP := $(BUILD)/opc_top
+TOP_CONFIG := flow/top/config.tcl
+
+TOP_RTL ?= rtl/opc_pkg.sv $(filter-out rtl/opc_pkg.sv,$(wildcard rtl/*.sv))
+TOP_SDC ?= constraints/opc_top_func.sdc
+TOP_SDC_FILES := $(wildcard constraints/opc_top_*.sdc) constraints/opc_derate.sdc
+
+# The slice as the top sees it: its placed abstract and timing views
+TOP_SLICE_LEF ?= $(BUILD)/opc_slice/opc_slice.lef
+TOP_SLICE_LIB ?= $(BUILD)/opc_slice/opc_slice_ss.lib
+
+# The top keeps the TAP's asynchronously cleared flops, the reset
+# synchronizers and the falling-edge TDO flop, which stay out of the chains.
+TOP_DONT_USE := $(filter-out DFFASRHQN* DFFL*,$(DONT_USE))
+
+export TOP_OUT := $(TOP)
+export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_DONT_USE PYTHON
+
+.PHONY: top top-synth top-floorplan top-power top-scan top-place
+
+top: top-place
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-power: $(TOP)/3_power.odb
+top-scan: $(TOP)/4_scan.odb
+top-place: $(TOP)/5_place.odb
+
+# Synthesis
+$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) tools/synth.tcl FORCE
+	$(content_sum)
+
+$(TOP)/1_synth.v: export SYNTH_TOP := opc_top
+$(TOP)/1_synth.v: export SYNTH_RTL = $(TOP_RTL)
+$(TOP)/1_synth.v: export SYNTH_INCLUDE := rtl
+$(TOP)/1_synth.v: export SYNTH_BLACKBOX := opc_slice
+$(TOP)/1_synth.v: export SYNTH_SDC = $(TOP_SDC)
+$(TOP)/1_synth.v: export SYNTH_LIBS = $(LIBS_SS)
+$(TOP)/1_synth.v: export SYNTH_MACRO_LIBS = $(TOP_SLICE_LIB)
+$(TOP)/1_synth.v: export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
+$(TOP)/1_synth.v: export SYNTH_RC = $(KIT_RC)
+$(TOP)/1_synth.v: export SYNTH_DONT_USE = $(TOP_DONT_USE)
+$(TOP)/1_synth.v: export SYNTH_THREADS = $(THREADS)
+$(TOP)/1_synth.v: export SYNTH_OUT := $(TOP)/synth
+$(TOP)/1_synth.v: $(TOP)/synth.sum
+	$(call synthesize,$(TOP)/synth.log)
+	cp $(TOP)/synth/synth.v $@
+
+# Floorplan: outline, slices, pins, rows and taps
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+	flow/top/floorplan.tcl flow/top_pins.py FORCE
+	$(content_sum)
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
+	$(call layout,flow/top/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+# Power grid
+$(TOP)/power.sum: $(TOP)/2_floorplan.odb $(TOP_CONFIG) flow/top/power.tcl FORCE
+	$(content_sum)
+
+$(TOP)/3_power.odb: $(TOP)/power.sum
+	$(call layout,flow/top/power.tcl,$(TOP)/3_power.log)
+
+# Scan flop swap
+$(TOP)/scan.sum: $(TOP)/3_power.odb $(TOP_CONFIG) flow/top/scan_swap.tcl FORCE
+	$(content_sum)
+
+$(TOP)/4_scan.odb: $(TOP)/scan.sum
+	$(call layout,flow/top/scan_swap.tcl,$(TOP)/4_scan.log)
+
+# Placement with scan stitching, timed with the slice's placed views
+$(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+	flow/top/place.tcl flow/top_scan.py FORCE
+	$(content_sum)
+
+$(TOP)/5_place.odb: $(TOP)/place.sum
+	$(call layout,flow/top/place.tcl,$(TOP)/5_place.log)
+
+$(TOP)/place.def: $(TOP)/5_place.odb
