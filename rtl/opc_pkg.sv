@@ -54,4 +54,13 @@ package opc_pkg;
   localparam int TOP_CHAINS = 8;
   localparam int SCAN_PORTS = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
+  // Top distribution: register stages between the west-end control block and the slices
+  localparam int BCAST_STAGES = 1;
+  localparam int RET_STAGES = 1;
+  localparam int TBL_RD_LAT = 6;
+
+  // Special-function unit: capture edge to first table read, and capture to result
+  localparam int SFU_TBL_OFFSET = 3;
+  localparam int SFU_LAT = LANES + 8;
+
 endpackage
