@@ -1,0 +1,192 @@
+// Coefficient table load, readback and the table-valid bit
+//
+// A commit writes {high, low} to the current entry of all eight tables and steps
+// the entry, and a readback reads one slice's entry and returns it TBL_RD_LAT
+// edges later. Both raise tbl_wait and go out only when the scheduler reports
+// that no special-function read can meet them. tbl_valid is set by the 256th
+// commit after a TBL_ADDR write and cleared by any other commit, by reset and by
+// a BIST start.
+module opc_tbl_ctrl
+  import opc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  input  logic        cmd_valid,
+  input  logic [1:0]  cmd,
+  input  logic [31:0] cmd_data,
+  output logic        cmd_done,
+  output logic [31:0] cmd_rdata,
+  output logic [10:0] position,
+  output logic [31:0] low_word,
+  output logic [31:0] high_word,
+
+  input  logic        bist_active,
+  input  logic        bist_start,
+  output logic        busy,
+
+  input  logic        sfu_quiet,
+  output logic        tbl_wait,
+  output logic        tbl_valid,
+  output logic        tbl_req,
+  output logic        tbl_we,
+  output logic [7:0]  tbl_addr,
+  output logic [63:0] tbl_wdata,
+  output logic [2:0]  tbl_slice,
+  input  logic [63:0] tbl_rdata_in
+);
+
+  localparam logic [1:0] CMD_SET_ADDR = 2'd0;
+  localparam logic [1:0] CMD_SET_LOW = 2'd1;
+  localparam logic [1:0] CMD_COMMIT = 2'd2;
+  localparam logic [1:0] CMD_READ = 2'd3;
+
+  localparam int COUNT_W = $clog2(TBL_RD_LAT);
+  localparam logic [COUNT_W-1:0] RETURN_START = COUNT_W'(TBL_RD_LAT - 1);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PARKED,
+    WAITING,
+    RETURNING
+  } state_t;
+
+  state_t state;
+
+  logic [7:0]         entry;
+  logic [7:0]         commits;
+  logic               load_armed;
+  logic               is_commit;
+  logic [31:0]        commit_high;
+  logic [COUNT_W-1:0] return_count;
+  logic               issue;
+
+  assign busy = (state == WAITING) || (state == RETURNING);
+  assign position = {tbl_slice, entry};
+  assign issue = (state == WAITING) && sfu_quiet;
+
+  // Access sequencing
+  // A command that arrives during BIST is parked without tbl_wait, since
+  // holding special-function dispatch then would keep the core from draining.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      state <= IDLE;
+      tbl_wait <= 1'b0;
+      tbl_req <= 1'b0;
+      cmd_done <= 1'b0;
+    end else begin
+      tbl_req <= 1'b0;
+      cmd_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (cmd_valid && (cmd == CMD_COMMIT || cmd == CMD_READ)) begin
+            state <= bist_active ? PARKED : WAITING;
+            tbl_wait <= !bist_active;
+          end else if (cmd_valid) begin
+            cmd_done <= 1'b1;
+          end
+        end
+        PARKED: begin
+          if (!bist_active) begin
+            state <= WAITING;
+            tbl_wait <= 1'b1;
+          end
+        end
+        WAITING: begin
+          if (sfu_quiet) begin
+            tbl_wait <= 1'b0;
+            tbl_req <= 1'b1;
+            state <= is_commit ? IDLE : RETURNING;
+            cmd_done <= is_commit;
+          end
+        end
+        default: begin
+          if (return_count == '0) begin
+            state <= IDLE;
+            cmd_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      return_count <= RETURN_START;
+    end else if (return_count != '0) begin
+      return_count <= return_count - 1'b1;
+    end
+  end
+
+  // Command registers
+  always_ff @(posedge clk) begin
+    if (cmd_valid && state == IDLE) begin
+      is_commit <= (cmd == CMD_COMMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd == CMD_SET_LOW) begin
+      low_word <= cmd_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd == CMD_COMMIT) begin
+      commit_high <= cmd_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tbl_slice <= '0;
+      entry <= '0;
+    end else if (cmd_valid && cmd == CMD_SET_ADDR) begin
+      tbl_slice <= cmd_data[10:8];
+      entry <= cmd_data[7:0];
+    end else if (issue && is_commit) begin
+      entry <= entry + 1'b1;
+    end
+  end
+
+  // Table port
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      tbl_we <= is_commit;
+      tbl_addr <= entry;
+      tbl_wdata <= {commit_high, low_word};
+    end
+  end
+
+  // Read data returns TBL_RD_LAT edges after tbl_req
+  always_ff @(posedge clk) begin
+    if (state == RETURNING && return_count == '0) begin
+      high_word <= tbl_rdata_in[63:32];
+      cmd_rdata <= tbl_rdata_in[31:0];
+    end
+  end
+
+  // Load count and table-valid
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || bist_start) begin
+      load_armed <= 1'b0;
+      tbl_valid <= 1'b0;
+    end else if (cmd_valid && cmd == CMD_SET_ADDR) begin
+      load_armed <= 1'b1;
+    end else if (issue && is_commit) begin
+      tbl_valid <= load_armed && (commits == 8'd255);
+      if (commits == 8'd255) begin
+        load_armed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd == CMD_SET_ADDR) begin
+      commits <= '0;
+    end else if (issue && is_commit) begin
+      commits <= commits + 1'b1;
+    end
+  end
+
+endmodule
