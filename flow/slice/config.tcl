@@ -31,11 +31,11 @@ set rail_width 0.018
 set rail_pitch 0.540
 set strap_m5_width 0.120
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.400
+set strap_m5_pitch 2.160
 set strap_m5_offset 0.300
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
-set strap_m6_pitch 5.400
+set strap_m6_pitch 2.700
 set strap_m6_offset 0.513
 
 # Scan
