@@ -1,6 +1,6 @@
 // The coefficient table macro with its access multiplexers and read data register
 //
-// The macro is shared by three sources: BIST while bist_mode is high, then a
+// Three sources take turns at the macro: BIST while bist_mode is high, then a
 // table load or readback (tbl_req), then the special-function unit's reads. The
 // top never lets a table access meet a special-function read, so the priority
 // only matters under BIST. The unit takes the macro output itself, while the
