@@ -44,9 +44,10 @@ module opc_tbl_ctrl
   localparam int COUNT_W = $clog2(TBL_RD_LAT);
   localparam logic [COUNT_W-1:0] RETURN_START = COUNT_W'(TBL_RD_LAT - 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     PARKED,
+    ARMING,
     WAITING,
     RETURNING
   } state_t;
@@ -59,11 +60,20 @@ module opc_tbl_ctrl
   logic               is_commit;
   logic [31:0]        commit_high;
   logic [COUNT_W-1:0] return_count;
+  logic               quiet;
   logic               issue;
 
-  assign busy = (state == WAITING) || (state == RETURNING);
+  assign busy = (state == ARMING) || (state == WAITING) || (state == RETURNING);
   assign position = {tbl_slice, entry};
-  assign issue = (state == WAITING) && sfu_quiet;
+
+  // sfu_quiet comes from the middle of the top, so we register it here and use
+  // it one cycle late. That is safe because tbl_wait has been high for a cycle
+  // by then, so no special-function dispatch can have followed the sample.
+  always_ff @(posedge clk) begin
+    quiet <= sfu_quiet;
+  end
+
+  assign issue = (state == WAITING) && quiet;
 
   // Access sequencing
   // A command that arrives during BIST is parked without tbl_wait, since
@@ -80,7 +90,7 @@ module opc_tbl_ctrl
       case (state)
         IDLE: begin
           if (cmd_valid && (cmd == CMD_COMMIT || cmd == CMD_READ)) begin
-            state <= bist_active ? PARKED : WAITING;
+            state <= bist_active ? PARKED : ARMING;
             tbl_wait <= !bist_active;
           end else if (cmd_valid) begin
             cmd_done <= 1'b1;
@@ -88,12 +98,15 @@ module opc_tbl_ctrl
         end
         PARKED: begin
           if (!bist_active) begin
-            state <= WAITING;
+            state <= ARMING;
             tbl_wait <= 1'b1;
           end
         end
+        ARMING: begin
+          state <= WAITING;
+        end
         WAITING: begin
-          if (sfu_quiet) begin
+          if (quiet) begin
             tbl_wait <= 1'b0;
             tbl_req <= 1'b1;
             state <= is_commit ? IDLE : RETURNING;
