@@ -1,4 +1,6 @@
 // Sizes, codes and fixed latencies shared by both levels
+// Constants of both levels, so each level leaves some unused
+/* verilator lint_off UNUSEDPARAM */
 package opc_pkg;
 
   // Sizing: lanes per slice, accepted 2 to 4
@@ -64,3 +66,4 @@ package opc_pkg;
   localparam int SFU_LAT = LANES + 8;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
