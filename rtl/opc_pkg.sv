@@ -1,5 +1,5 @@
 // Sizes, codes and fixed latencies shared by both levels
-// Constants of both levels, so each level leaves some unused
+// Each level leaves some of these unused
 /* verilator lint_off UNUSEDPARAM */
 package opc_pkg;
 
