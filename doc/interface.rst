@@ -639,8 +639,8 @@ Where requests meet
    * - No collector is free
      - The instruction waits, and delivery order is kept.
    * - BIST start from the TAP and from AHB-Lite in the same core cycle
-     - One BIST run serves both. Either start while a run is pending or
-       busy is ignored, and the AHB-Lite write still ends OKAY.
+     - One BIST run serves both. A start from either side while a run is
+       waiting or busy is ignored, and the AHB-Lite write still ends OKAY.
    * - BIST start while instructions are in flight
      - ``iss_ready`` and ``wb_ready`` fall, and every instruction and
        writeback already accepted is completed and delivered. The run
@@ -653,10 +653,26 @@ Where requests meet
        Neither sees the other's data.
    * - Special-function instruction while the table is not valid
      - ``32'h7FC0_0000`` on every lane, with the usual latency.
-   * - Table load started while special-function instructions are in flight
-     - Open. The instruction's result is either computed from the table or
-       the quiet NaN. The testbench should not check such results until the
-       control block has landed and this row is fixed.
+   * - Table write (a ``TBL_WDATA_HI`` commit) while special-function
+       instructions are in flight
+     - The write waits until every instruction already dispatched has read
+       the table, so those return results from the table as it was. An
+       instruction takes ``tbl_valid`` as it stands when the unit captures
+       its arguments, so every instruction dispatched after a commit that
+       clears ``tbl_valid`` returns the quiet NaN until the 256th commit.
+   * - AHB-Lite table access during a BIST run
+     - The access waits, with ``ahb_hreadyout`` low, until the run ends.
+   * - BIST start while an AHB-Lite table access waits
+     - The run waits until the access has finished.
+   * - Core reset while an AHB-Lite access to a core-side register waits
+     - The access ends in ERROR. A request that was already high when the
+       core reset ended is refused with ERROR rather than performed.
+   * - Fabric reset while an access to a core-side register is in flight
+     - The access is performed once or not at all, and the core never
+       performs it later.
+   * - TAP BIST start while the core is in reset, or while an earlier TAP
+       start is still crossing
+     - Ignored
 
 AHB-Lite registers
 ==================
@@ -699,7 +715,8 @@ the testbench must not assume a fixed number of wait states.
      - ``BIST_FAIL0``
      - RO
      - core
-     - Fail bits of macros 0 to 31
+     - Fail bits of macros 0 to 31. All fail bits read 0 until a run is
+       done.
    * - 0x014
      - ``BIST_FAIL1``
      - RO
@@ -715,7 +732,8 @@ the testbench must not assume a fixed number of wait states.
      - RW
      - core
      - Bits 7:0 table entry, bits 10:8 slice for readback. A write also
-       restarts the load count.
+       restarts the load count. Reads return the current entry, which each
+       commit advances.
    * - 0x024
      - ``TBL_WDATA_LO``
      - RW
@@ -750,13 +768,13 @@ Responses
 A transfer gets a two-cycle ERROR response when any of these holds:
 
 * ``ahb_hsize`` is not ``3'b010``;
-* the address is not in the table above;
+* the address is not one of the registers above (for example 0x00C,
+  0x01C, 0x034 or 0x040) or is not word aligned;
 * the register is on the core side and the core is in reset or not yet
   ready (``STATUS.core_reset`` set).
 
-Every other transfer ends OKAY. Writes to RO registers and reads of
-``TBL_WDATA_HI`` are open until the control block lands, and the testbench
-should not depend on them.
+Every other transfer ends OKAY. A write to a read-only register changes
+nothing, and a read of ``BIST_CTRL`` or ``TBL_WDATA_HI`` returns 0.
 
 Table load and readback
 -----------------------
@@ -764,20 +782,26 @@ Table load and readback
 A load is a write of 0 to ``TBL_ADDR`` followed by 256 pairs of writes to
 ``TBL_WDATA_LO`` and ``TBL_WDATA_HI``. The 256th commit since the last
 ``TBL_ADDR`` write sets ``tbl_valid``. Every other commit clears it, and so do
-a core reset and a BIST start. A commit reaches all eight tables at once.
+a core reset and a BIST start. A ``TBL_ADDR`` write alone leaves it as it is.
+A commit reaches all eight tables at once, and ``TBL_ADDR`` then reads back
+the next entry.
 
 A readback writes ``TBL_ADDR`` with the entry and slice, reads
 ``TBL_RDATA_LO``, then reads ``TBL_RDATA_HI``. Note that the ``TBL_ADDR``
 write also restarts the load count, so a readback between commits of a load
-makes that load incomplete.
+makes that load incomplete, while a readback after a complete load keeps
+``tbl_valid`` set. A commit or readback waits for the special-function reads
+already dispatched (at most ``2 + SFU_TBL_OFFSET + LANES`` core cycles) and
+for a BIST run in progress.
 
 TAP
 ===
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
 ``trst_n`` puts it into Test-Logic-Reset with IDCODE selected, as does five
-``tck`` cycles with ``tms`` high. Data registers shift least significant bit
-first, from ``tdi`` towards ``tdo``.
+``tck`` cycles with ``tms`` high. Capture-IR loads ``4'b0001``. Data
+registers shift least significant bit first, from ``tdi`` towards ``tdo``,
+and ``tdo`` shows bit 0 of the selected register outside the shift states.
 
 .. list-table::
    :header-rows: 1
@@ -795,12 +819,14 @@ first, from ``tdi`` towards ``tdo``.
      - BIST_START
      - 1
      - Update-DR with 1 requests a BIST start. Ignored while the core is in
-       reset or not yet ready.
+       reset or not yet ready, and while an earlier request is still
+       crossing to the core.
    * - 4'h9
      - BIST_STATUS
      - 76
-     - Loaded at Capture-DR. Bits 71:0 fail bits, 72 done, 73 busy, 74
-       ``tbl_valid``, 75 ``core_reset``.
+     - Loaded at Capture-DR. Bits 71:0 fail bits (0 until a run is done),
+       72 done, 73 busy, 74 ``tbl_valid``, 75 ``core_reset``. Every bit is
+       a synchronized copy of core state.
    * - 4'hF, others
      - BYPASS
      - 1
@@ -809,14 +835,16 @@ first, from ``tdi`` towards ``tdo``.
 BIST
 ====
 
-A BIST start from either side is taken only when the block is idle. The
-block lowers ``iss_ready`` and ``wb_ready``, lets every accepted instruction
-and writeback finish, switches the macro inputs to the BIST path, runs, and
-switches back. The run clears every fail bit and ``tbl_valid`` at its start.
-It then runs March C- over 256 addresses on all 72 macros at once (register
-macros skip the addresses with bit 7 set), followed by masked-write passes
-over 128 addresses on the register macros. A run takes under 5,000 core
-cycles from start to done, and the specification derives the count.
+A BIST start from either side is taken while no run is waiting or busy and
+the core is ready. It clears ``bist_done`` and ``tbl_valid`` and sets
+``bist_busy``. The block then lowers ``iss_ready`` and ``wb_ready``, lets
+every accepted instruction and writeback finish (and any table access that
+is waiting), switches the macro inputs to the BIST path, clears every fail
+bit, runs, and switches back. The run is March C- over 256 addresses on all
+72 macros at once (register macros skip the addresses with bit 7 set),
+followed by masked-write passes over 128 addresses on the register macros,
+3,328 operation cycles in all. On an idle block a run takes about 3,340 core
+cycles from start to done, against a limit of 5,000.
 
 When the run ends, ``bist_busy`` falls, ``bist_done`` rises, and each macro's
 fail bit is set if any of its reads missed. ``iss_ready`` and ``wb_ready``
@@ -838,66 +866,83 @@ other two running.
      - Seen by the other domains
    * - ``rst_n``
      - The pending table, every pipeline and collector in the top and the
-       slices, the special-function units, the BIST controller and its fail
-       bits, the table load count and ``tbl_valid``. Instructions and
-       writebacks in flight are lost. Register file and table contents are
-       kept but the table must be loaded again, since ``tbl_valid`` is
-       cleared.
-     - ``STATUS.core_reset`` and TAP status bit 75 are set. Core-side
-       AHB-Lite accesses end in ERROR and TAP BIST starts are ignored until
-       the core is ready.
+       slices, the special-function units, the BIST controller (``bist_done``
+       and the fail bits), the table control with its load count, its entry
+       and slice, and ``tbl_valid``. Instructions and writebacks in flight are
+       lost. The register file and the tables keep their contents, but the
+       table must be loaded again since ``tbl_valid`` is cleared.
+     - ``STATUS.core_reset`` and TAP status bit 75 are set. A core-side
+       AHB-Lite access that is waiting ends in ERROR, and so does every new
+       one until the core is ready. A TAP BIST start that is crossing, or
+       that is updated meanwhile, is dropped.
    * - ``hresetn``
-     - The AHB-Lite slave and the fabric side of its crossings.
-     - Nothing. Core traffic, a BIST run and a table load count in the core
-       are kept.
+     - The AHB-Lite slave and the fabric side of its handshake
+     - A core-side access in flight is either performed once or not at all,
+       never later. Core traffic, a BIST run and a table load in progress
+       carry on.
    * - ``trst_n``
-     - The TAP controller, its instruction register (IDCODE) and its update
-       registers, asynchronously, with ``tck`` running or stopped.
-     - Nothing. A BIST start that has already crossed into the core stands.
+     - The TAP controller, its instruction register (IDCODE), its BIST
+       start request and ``tdo``, asynchronously, with ``tck`` running or
+       stopped
+     - A BIST start request that is crossing is either taken once or
+       dropped. A run already started carries on.
 
 No port takes a transfer while the logic behind it is in reset:
 
-* ``iss_ready`` and ``wb_ready`` stay low from the assertion of ``rst_n``
-  until every slice reports that its reset has passed through all its
-  pipelines. The first transfer can be accepted in the first cycle in which
-  they are high.
+* ``iss_ready`` and ``wb_ready`` are low from the second rising edge of
+  ``clk`` after ``rst_n`` falls until every slice reports that its reset has
+  passed through all its pipelines. An instruction taken at either of the
+  first two edges is lost, like every other instruction in flight, and a
+  writeback taken at either of them may or may not be written. After
+  ``rst_n`` rises, the readies come back at the seventh rising edge of
+  ``clk`` after the first one at which ``rst_n`` is high, and a transfer can
+  be taken in the first cycle in which they are high.
+* ``opd_valid`` and ``sfu_valid`` can still rise at the first three rising
+  edges of ``clk`` after ``rst_n`` falls, because the slices take the reset
+  two edges after the top, and ``iss_rd_done`` at the first. Each such
+  delivery is a complete and correct one for an instruction accepted before
+  the reset. From then on they stay low until new instructions arrive.
 * While ``hresetn`` is low the AHB-Lite slave takes no transfer and holds
   ``ahb_hreadyout`` high with OKAY. An access whose address phase is in the
-  first ``hclk`` cycle after ``hresetn`` rises is taken: its address phase is
-  captured, and its data phase is held with ``ahb_hreadyout`` low until the
-  internal fabric reset has ended. It then completes normally.
+  first ``hclk`` cycle after ``hresetn`` rises is taken. Its data phase is
+  held with ``ahb_hreadyout`` low until the internal fabric reset ends, two
+  ``hclk`` edges after ``hresetn`` rises, and it then completes normally.
 * While ``trst_n`` is low the TAP stays in Test-Logic-Reset and updates
-  nothing.
+  nothing. It also ignores the first two rising edges of ``tck`` after
+  ``trst_n`` rises, while its reset synchronizer releases.
 
 Minimum reset lengths
 ---------------------
 
-A reset must be held low for at least the lengths below, counted in rising
-edges of each clock named while the reset is low. The lengths come from the
-synchronizer depths of the control block and its crossings, and are open
-until that block has landed. The values below follow from two-stage
-synchronizers on every crossing and will be checked against it.
+A reset must be low for at least the number of rising clock edges below.
+Each length comes from the reset synchronizers and the handshakes in the
+control block. No reset needs edges of a clock other than its own, because
+every crossing recovers from a reset of one side through its own
+request, acknowledge and echo levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 14 22 64
 
    * - Reset
      - Minimum length
      - Reason
    * - ``rst_n``
-     - 8 ``clk`` edges and 3 ``hclk`` edges
-     - Every synchronous reset in the core sees at least one edge, and the
-       fabric side sees ``core_reset`` through its two-stage synchronizer
-       and abandons a core-side access in flight.
+     - 1 edge of ``clk``
+     - The synchronizer clears at once and stays low for two more edges
+       after ``rst_n`` rises. The registered copies carry that to the top's
+       logic and to every slice, and each pipeline there is cleared at one
+       edge. A request from the fabric side that was already high during the
+       reset is refused with ERROR afterwards.
    * - ``hresetn``
-     - 3 ``hclk`` edges and 3 ``clk`` edges
-     - The fabric side is cleared, and a request in flight to the core side
-       is seen and dropped there.
+     - 1 edge of ``hclk``
+     - The slave's state and response flops take ``hresetn`` itself as a
+       synchronous reset, and its request to the core is cleared by the
+       synchronized fabric reset, which stays low for two more edges. The
+       core side drops its acknowledge when it sees the request fall.
    * - ``trst_n``
-     - none (asynchronous)
-     - The TAP is cleared without ``tck``. A BIST start request crossing to
-       the core is either taken once or not at all.
+     - none
+     - The TAP is cleared asynchronously, with ``tck`` running or not.
 
 The testbench applies each reset alone in mid-traffic, all three together,
 at these lengths, and with an access in the first cycle after each one ends.
