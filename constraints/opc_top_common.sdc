@@ -30,6 +30,7 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 # Resets
 # rst_n and hresetn are asserted asynchronously and released through a
 # reset synchronizer, so they get the crossing bound instead of a budget.
+# Their input delay is zero, so that the bound counts from the pin.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # Removal at the synchronizers is covered by their second stage.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -47,6 +48,8 @@ set jtag_outputs [get_ports tdo]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
 set test_inputs [get_ports test_mode]
+set core_reset [get_ports rst_n]
+set fabric_reset [get_ports hresetn]
 
 # Loads
 set_load 4 $issue_outputs

@@ -5,6 +5,10 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 set jtag [at_mean_arrival tck]
 
+# Resets
+set_input_delay {*}$core 0 $core_reset
+set_input_delay {*}$fabric 0 $fabric_reset
+
 # Issue
 set_input_delay {*}$core -max 375 $issue_inputs
 set_input_delay {*}$core -min 0 $issue_inputs

@@ -15,11 +15,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk hclk tck}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
 
 # Port budgets
-# In shift every port but JTAG gets 40% of the clock that times it.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 set jtag [at_mean_arrival tck]
+
+# Resets
+set_input_delay {*}$core 0 $core_reset
+set_input_delay {*}$fabric 0 $fabric_reset
+
+# In shift every other port but JTAG gets 40% of the clock that times it.
 set core_budget [expr {0.4 * $core_period}]
 set fabric_budget [expr {0.4 * $fabric_period}]
 
