@@ -79,3 +79,12 @@ $(TOP)/5_place.odb: $(TOP)/place.sum
 	$(call layout,flow/top/place.tcl,$(TOP)/5_place.log)
 
 $(TOP)/place.def: $(TOP)/5_place.odb
+
+# Each sign-off mode timed on the placed top
+TOP_MODES := func shift capture bist tap
+
+.PHONY: top-timing
+top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/5_place_$(mode).rpt)
+
+$(TOP)/5_place_%.rpt: $(TOP)/5_place.odb constraints/opc_top_%.sdc flow/top/timing.tcl
+	TOP_MODE=$* $(call layout,flow/top/timing.tcl,$(TOP)/timing_$*.log)

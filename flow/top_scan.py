@@ -6,8 +6,9 @@ chain starts and ends at the west edge. The flops are cut by x into as many
 groups of equal count as there are chains, the westmost group going to chain
 0. A chain runs out east along the upper half of its group and back west
 along the lower half, column by column, so it ends near its ports. Flops of
-another clock than the chain's first form a block of their own at the end of
-the chain, after one lockup latch.
+another clock than the chain's own (the clock of most of its flops) form a
+block in the middle of the chain, between two lockup latches, so that every
+chain starts and ends on the clock that times its ports.
 """
 
 import argparse
@@ -69,14 +70,17 @@ def main():
     total = 0.0
     latches = 0
     for chain, group in enumerate(groups):
-        # The clock with the most flops in the group leads, others follow in blocks.
+        # Other clocks' flops go in blocks at the turn of the chain's own.
         clocks = {}
         for flop in group:
             clocks.setdefault(flop["clock"], []).append(flop)
         order = sorted(clocks, key=lambda clock: -len(clocks[clock]))
-        path = []
-        for clock in order:
+        own = serpentine(clocks[order[0]])
+        turn = len(own) // 2
+        path = own[:turn]
+        for clock in order[1:]:
             path += serpentine(clocks[clock])
+        path += own[turn:]
 
         # A synchronizer's first stage never ends a chain.
         last = len(path) - 1

@@ -12,6 +12,7 @@ set north_strip_height 24.0
 set east_end_width 2.0
 set slice_gap 4.0
 set slice_halo 2.0
+set west_end_cells u_ctrl.*
 set tap_distance 25
 
 # Pins

@@ -82,6 +82,24 @@ foreach name $slice_order {
   incr index
 }
 
+# West end: the control block (AHB-Lite slave, TAP, BIST controller and
+# table access) is fenced in beside its bus and JTAG pins. Other cells may
+# still use the room left over.
+set fence_x1 [expr {$row_x - $slice_halo}]
+set region [odb::dbRegion_create $block west_end]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
+set group [odb::dbGroup_create $region west_end]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match $west_end_cells [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "Fenced $fenced cells into the west end"
+
 # Pins. Each port is traced through at most two cells to the slice pins that
 # it meets, so that it can face them across the strip.
 proc slice_pins_near {net depth forward} {

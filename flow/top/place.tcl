@@ -14,6 +14,11 @@ foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
 read_db $out/4_scan.odb
 read_sdc $::env(TOP_SDC)
 source $::env(KIT_RC)
+
+# Repair sees test mode as well: with test_mode free, the fabric reset's
+# test bypass and the folded macro inputs are timed beside the functional
+# paths. Each sign-off mode is timed on its own afterwards.
+unset_case_analysis [get_ports test_mode]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
