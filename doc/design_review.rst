@@ -176,7 +176,7 @@ the specification and the interface document.
        pass and corrupt predicated writes.
      - serious
      - Masked-write passes follow March C- on the register macros (about
-       3,400 cycles in all).
+       3,340 cycles in all).
      - The BIST run with an injected write-mask fault
    * - 22
      - An AHB-Lite write in the first ``hclk`` cycle after ``hresetn`` rose

@@ -108,7 +108,7 @@ Boot sequence
 #. If the macros are to be tested, write 1 to ``BIST_CTRL`` (0x008), or use
    the TAP's BIST_START, then poll ``STATUS`` until ``bist_done`` (bit 3) is
    set and read ``bist_pass`` (bit 4) and ``BIST_FAIL0`` to ``BIST_FAIL2``.
-   The run takes about 3,400 core cycles.
+   The run takes about 3,340 core cycles.
 #. Load the coefficient table. Write 0 to ``TBL_ADDR`` (0x020), then write
    the 256 words of the table image in order, each as ``TBL_WDATA_LO``
    (0x024) followed by ``TBL_WDATA_HI`` (0x028). Check that ``STATUS.tbl_valid``

@@ -81,9 +81,16 @@ Clocks and resets
      - TAP controller and its data registers
 
 The three clocks are asynchronous. Every signal that crosses between them
-goes through a two-stage synchronizer (``opc_sync``) or a request and
-acknowledge handshake built from them, and every crossing path is bounded at
-one core period in the constraints.
+goes through a two-stage synchronizer (``opc_sync``), and every crossing path
+is bounded at one core period in the constraints. Multi-bit transfers use a
+request level with its data held steady beside it. The AHB-Lite path to the
+core-side registers is a four-phase handshake in which the core also returns
+an echo of the request level it last sampled. The fabric side sends a new
+request only when its request, the acknowledge and the echo are all low, so a
+request that one side dropped in reset is never answered late or performed
+twice. The TAP's BIST start is a level that the core echoes back in the same
+way, and a level that rose before or during a core reset never starts a
+run.
 
 Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are
 asserted asynchronously and released through a reset synchronizer
@@ -93,9 +100,13 @@ scan flop with an asynchronous clear. The synchronized core reset is
 registered at the middle of the north strip, again above each slice, and
 once more at the slice's pins, and that last copy resets every pipeline of
 the slice at the same edge. The TAP controller and its update
-registers are the exception. They are cleared asynchronously by ``trst_n``,
-since ``tck`` may stand still during a TAP reset. They and the reset
-synchronizers are kept out of the scan chains.
+registers are the exception. They are cleared asynchronously, through a
+reset synchronizer on ``tck`` that ``trst_n`` clears at once, since ``tck``
+may stand still during a TAP reset. They and the reset synchronizers are kept
+out of the scan chains. The fabric side of the AHB-Lite slave takes
+``hresetn`` itself as the synchronous reset of its state and response flops,
+so that an address phase in the first cycle after ``hresetn`` rises is
+captured and then held until the synchronized fabric reset has ended.
 
 No port takes a transfer while the logic behind it is in reset. Each slice
 returns a reset-done flag once its reset has passed through every pipeline,
@@ -477,9 +488,11 @@ table collar ignores:
 
 The run's length follows from the two parts. March C- has ten operations an
 address (one write, four read-write pairs and one read), so 256 addresses
-take 2,560 cycles. The mask passes take 6 x 128 = 768 cycles. With the
-broadcast and read pipelines and the idle drain the run takes about 3,400
-cycles from start to done, against the limit of 5,000.
+take 2,560 cycles. The mask passes take 6 x 128 = 768 cycles, so the run
+issues 3,328 operations. The hold and drain at the start and the broadcast,
+read and return pipelines at the end (7 edges) add about a dozen cycles on an
+idle block, which gives about 3,340 cycles from start to done, against the
+limit of 5,000.
 
 A BIST start is taken only when the block is idle. The block lowers
 ``iss_ready`` and ``wb_ready``, drains, switches the macro inputs to the BIST
