@@ -7,7 +7,8 @@ by readers who had no part in writing it. They worked concrete cases through
 it and recomputed its budgets, and reported only faults they could show.
 Rows 1 to 19 are their findings. Rows 20 onwards were found by the project
 on a later reading of the plan and get the same treatment. Every fix is in
-the specification and the interface document.
+the specification and the interface document. Testbench runs are named by
+their plusargs, as the testbench and sign-off name them.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ the specification and the interface document.
      - serious
      - The accepted instruction is written straight from the pins into the
        pending table at E0 and grants are registered at E1, giving 7 and 8.
-     - ``latency_cycles`` and ``pair_latency_cycles`` in the workload run
+     - ``test=workload`` (``latency_cycles``, ``pair_latency_cycles``)
    * - 2
      - In a back-to-back FP64 stream the pending table fills and acceptance
        to delivery reached 15 cycles, so the latency limit failed by
@@ -34,7 +35,7 @@ the specification and the interface document.
      - Latency is measured on instructions issued alone, "no bank conflict"
        covers the reads of other instructions, and the limits bind the
        operand port. The special-function latency is stated on its own.
-     - The workload run's instructions issued alone
+     - ``test=workload`` (instructions issued alone)
    * - 3
      - At ``LANES = 2`` four macros served four warp lanes in two beats with
        no beat bit in the entry, so lanes 2 and 18 shared every bit.
@@ -42,7 +43,7 @@ the specification and the interface document.
      - At ``LANES = 2`` the SIMD, the warp and the ports are 16 lanes wide,
        the 512 registers fit in half the macros, and the pipeline is
        unchanged.
-     - A testbench run at ``LANES = 2`` (open)
+     - A testbench run at ``LANES = 2``, not yet written
    * - 4
      - Writebacks sampled in the cycles after ``rst_n`` rose reached slices
        still in reset, and AHB-Lite writes completed while the core was in
@@ -52,7 +53,7 @@ the specification and the interface document.
        slice, core-side AHB-Lite accesses end in ERROR during a core reset,
        the TAP ignores core-side updates, and minimum reset lengths are
        given.
-     - The reset runs, with assertions that no transfer is taken in reset
+     - ``test=reset``, whose checkers flag any transfer taken in reset
    * - 5
      - A BIST from the TAP left the table at the March background, a BIST
        during traffic put March data into collectors with ``opd_valid``
@@ -62,8 +63,8 @@ the specification and the interface document.
      - BIST starts only when idle, BIST and reset clear ``tbl_valid``, test
        mode holds every macro enable low, and the result with no valid table
        is stated.
-     - A BIST run during traffic, a table-valid check after BIST, and the
-       scan shift simulation
+     - ``test=bist_traffic``, ``test=bist`` (quiet NaN after BIST),
+       ``test=rules`` (test mode) and the scan shift simulation
    * - 6
      - Four register macros and the 16.72 um table macro left 5.84 um for
        three pin channels of 420 pins each in the east half of the row.
@@ -86,8 +87,8 @@ the specification and the interface document.
      - serious
      - The workload run prints each phase's start and end, and power is
        windowed on the heavier of the FP64 and special-function phases.
-     - The power report, which names its window, and a comparison of both
-       phases and scan shift
+     - ``test=workload`` (phase start and end figures) and the power report,
+       which names its window
    * - 9
      - Detecting a read that meets a writeback's macro write put the
        ``wb_dst`` pins (415 ps input delay) inside the one-cycle grant loop,
@@ -95,7 +96,8 @@ the specification and the interface document.
      - serious
      - The check is dropped. The interface document gives the outcome (old
        or new value) and the testbench asserts the issue-side rule.
-     - That assertion, in every run
+     - The hazard assertion in every run, and ``test=rules`` at the tightest
+       spacing
    * - 10
      - The locked cell counts (80,000 and 50,000) are twice the estimates,
        so the size check admits 120,000 and 75,000 synthesized cells.
@@ -111,38 +113,39 @@ the specification and the interface document.
      - minor
      - It reports in acceptance order and names the youngest instruction
        whose reads and those of all older ones are done.
-     - A case with two instructions finishing in one cycle
+     - ``test=rules``
    * - 12
      - A register named twice was read twice, so ``r3 = r8 * r8 + r1`` ran
        at half rate.
      - minor
      - Equal sources are merged and one read fills every slot.
-     - A full-rate stream of such instructions
+     - ``test=rules``
    * - 13
      - Special-function sources could be overwritten when a collector was
        reallocated while the unit still took lanes from it.
      - minor
      - The unit copies all its sources at dispatch.
-     - A special-function instruction followed by an FP32 stream
+     - ``test=sfu``
    * - 14
      - The broadcast March aliased the 128-entry macros, so address 128
        read entry 0.
      - minor
      - Register collars skip addresses with bit 7 set.
-     - The BIST pass run
+     - ``test=bist``
    * - 15
      - The single-port table had no free slot for AHB-Lite during a
        special-function stream.
      - minor
      - The access waits for dispatched special-function reads, and further
        dispatches wait for the access.
-     - A table readback during a special-function stream
+     - ``test=sfu``
    * - 16
      - The TAP reset needed ``tck``, so a BIST-start bit could stay random
        with ``tck`` idle.
      - minor
      - ``trst_n`` clears the TAP asynchronously.
-     - Gate simulation from all ones, and a TAP reset with ``tck`` stopped
+     - ``test=bus`` (TAP reset with ``tck`` stopped) and gate simulation
+       from all ones
    * - 17
      - The throughput limits held only at ``LANES = 4``.
      - minor
@@ -154,7 +157,7 @@ the specification and the interface document.
        lost cycles through.
      - minor
      - The limits are 511 and 1,021.
-     - ``fp64_cycles`` and ``sfu_cycles`` in the workload run
+     - ``test=workload`` (``fp64_cycles``, ``sfu_cycles``)
    * - 19
      - Sizing the outline at 62% from the first synthesis would end near 73%
        once scan, the clock tree and repair are added.
@@ -170,14 +173,15 @@ the specification and the interface document.
      - In capture mode the read-data registers load an exclusive-or fold of
        the macro's multiplexed inputs, which also makes both legs of every
        BIST multiplexer observable.
-     - Capture-mode timing at both levels and the scan shift simulation
+     - ``test=rules`` (test mode), capture-mode timing at both levels and
+       the scan shift simulation
    * - 21
      - BIST never tested the write masks, so a mask bit stuck enabled would
        pass and corrupt predicated writes.
      - serious
      - Masked-write passes follow March C- on the register macros (about
        3,340 cycles in all).
-     - The BIST run with an injected write-mask fault
+     - ``test=bist_fault`` (write-mask bit stuck enabled)
    * - 22
      - An AHB-Lite write in the first ``hclk`` cycle after ``hresetn`` rose
        was lost with an OKAY response, because the slave was still held by
@@ -186,4 +190,5 @@ the specification and the interface document.
      - The address phase is captured by flops that use ``hresetn`` directly
        as their synchronous reset, and the data phase is held with
        ``ahb_hreadyout`` low until the internal reset ends.
-     - The fabric reset run with a write in the first cycle after release
+     - ``test=reset`` (core-side write in the first cycle after
+       ``hresetn`` rises)
