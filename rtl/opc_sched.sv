@@ -2,10 +2,10 @@
 //
 // An accepted instruction goes straight into a four-entry pending table kept in age order,
 // with each source already turned into a bank request vector and equal sources merged.
-// The three oldest entries each hold a collector, and every cycle each bank grants the oldest
-// of their requests. The oldest entry dispatches in the cycle of its last grant or later,
-// with FP64 two cycles and SFU LANES cycles apart. Grants, dispatch and the writeback W0
-// control are registered here and broadcast to every slice.
+// Every cycle each bank grants its oldest request, and an instruction takes the lowest free
+// collector at its first grant. The oldest entry dispatches in the cycle of its last grant
+// or later, with FP64 two cycles and SFU LANES cycles apart. Grants, dispatch and the
+// writeback W0 control are registered here and broadcast to every slice.
 module opc_sched
   import opc_pkg::*;
 (
@@ -57,9 +57,6 @@ module opc_sched
   output logic                           sfu_quiet
 );
 
-  // Only the oldest NCOLL entries can hold a collector, so only they are arbitrated.
-  localparam int WINDOW = NCOLL;
-
   // A table access sent at edge v meets no SFU read when v >= u + QUIET_GAP for the newest
   // SFU dispatch edge u. The same counter enforces the SFU spacing.
   localparam int QUIET_GAP = 2 + SFU_TBL_OFFSET + LANES;
@@ -85,7 +82,8 @@ module opc_sched
   logic [PEND_DEPTH-1:0][NSRC-1:0][1:0]               bank_q;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0]         pending_q;
   logic [PEND_DEPTH-1:0]                              reported_q;
-  logic [WINDOW-1:0][NCOLL-1:0]                       coll_q;
+  logic [PEND_DEPTH-1:0]                              owner_q;
+  logic [PEND_DEPTH-1:0][NCOLL-1:0]                   coll_q;
 
   logic [PEND_DEPTH-1:0]                              valid_next;
   logic [PEND_DEPTH-1:0][1:0]                         kind_next;
@@ -99,7 +97,8 @@ module opc_sched
   logic [PEND_DEPTH-1:0][NSRC-1:0][1:0]               bank_next;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0]         pending_next;
   logic [PEND_DEPTH-1:0]                              reported_next;
-  logic [WINDOW-1:0][NCOLL-1:0]                       coll_next;
+  logic [PEND_DEPTH-1:0]                              owner_next;
+  logic [PEND_DEPTH-1:0][NCOLL-1:0]                   coll_next;
 
   // Issue decode at E0
   logic                                   accept;
@@ -187,20 +186,103 @@ module opc_sched
                   & (~oldest_wide | ~wide_recent_q)
                   & (~oldest_special | (since_special_q >= SFU_SPACING && !tbl_wait));
 
-  // Bank arbitration
-  logic [WINDOW-1:0][NSRC-1:0][BANKS-1:0] request;
-  logic [WINDOW-1:0][NSRC-1:0][BANKS-1:0] grant;
+  // Collector limit. With four entries and three collectors, only a full table can hold more
+  // instructions without a collector than there are free ones, and then exactly one too many.
+  // That one is the youngest of them, and it may take a collector only if an older one
+  // gets no grant this cycle and so leaves its collector free.
+  logic [PEND_DEPTH-1:0] needing;
+  logic [PEND_DEPTH-1:0] limited;
+  logic [PEND_DEPTH-1:0] younger_needing;
 
-  for (genvar e = 0; e < WINDOW; e++) begin : g_request
-    for (genvar s = 0; s < NSRC; s++) begin : g_source
-      assign request[e][s] = pending_q[e][s] & {BANKS{valid_q[e]}};
+  assign needing = valid_q & ~owner_q;
+
+  always_comb begin
+    younger_needing[PEND_DEPTH-1] = 1'b0;
+    for (int e = PEND_DEPTH - 2; e >= 0; e--) begin
+      younger_needing[e] = younger_needing[e+1] | needing[e+1];
     end
   end
 
-  opc_arbiter u_arbiter (
-    .request (request),
-    .grant   (grant)
+  assign limited = {PEND_DEPTH{valid_q[PEND_DEPTH-1]}} & needing & ~younger_needing;
+
+  // Bank arbitration, with and without the limited entry. Older entries get the same grants in
+  // both, so the choice waits only for their outcome. An entry without reads is never left out,
+  // because it takes a collector in its first unlimited cycle and nothing younger is accepted
+  // before that cycle.
+  logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] request_all;
+  logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] request_held;
+  logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] grant_all;
+  logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] grant_held;
+  logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] grant;
+  logic [PEND_DEPTH-1:0]                      has_request;
+  logic [PEND_DEPTH-1:0]                      left_out;
+  logic                                       limit_lifted;
+
+  for (genvar e = 0; e < PEND_DEPTH; e++) begin : g_request
+    assign has_request[e] = |pending_q[e];
+    for (genvar s = 0; s < NSRC; s++) begin : g_source
+      assign request_all[e][s] = pending_q[e][s] & {BANKS{valid_q[e]}};
+      assign request_held[e][s] = pending_q[e][s] & {BANKS{valid_q[e] & ~limited[e]}};
+    end
+    assign left_out[e] = needing[e] & ~limited[e] & ~|grant_all[e];
+  end
+
+  opc_arbiter u_arbiter_all (
+    .request (request_all),
+    .grant   (grant_all)
   );
+
+  opc_arbiter u_arbiter_held (
+    .request (request_held),
+    .grant   (grant_held)
+  );
+
+  assign limit_lifted = |left_out;
+  assign grant = limit_lifted ? grant_all : grant_held;
+
+  // Collectors taken this cycle. Every entry without one is offered the next free collector in
+  // age order, and the limited entry the lowest one left by an entry that got no grant.
+  logic [NCOLL-1:0]                  held;
+  logic [NCOLL-1:0]                  offer_pool;
+  logic [PEND_DEPTH-1:0][NCOLL-1:0]  offered;
+  logic [NCOLL-1:0]                  left_free;
+  logic [NCOLL-1:0]                  limited_offer;
+  logic [PEND_DEPTH-1:0]             taking;
+  logic [PEND_DEPTH-1:0]             owning;
+  logic [PEND_DEPTH-1:0][NCOLL-1:0]  collector;
+
+  always_comb begin
+    held = '0;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      held = held | ({NCOLL{valid_q[e] & owner_q[e]}} & coll_q[e]);
+    end
+  end
+
+  always_comb begin
+    offer_pool = ~held;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      offered[e] = '0;
+      if (needing[e] && !limited[e]) begin
+        offered[e] = offer_pool & ~(offer_pool - 1'b1);
+      end
+      offer_pool = offer_pool & ~offered[e];
+    end
+  end
+
+  always_comb begin
+    left_free = '0;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      left_free = left_free | ({NCOLL{left_out[e]}} & offered[e]);
+    end
+  end
+
+  assign limited_offer = left_free & ~(left_free - 1'b1);
+
+  for (genvar e = 0; e < PEND_DEPTH; e++) begin : g_take
+    assign taking[e] = needing[e] & (~limited[e] | limit_lifted) & (~has_request[e] | |grant[e]);
+    assign owning[e] = (valid_q[e] & owner_q[e]) | taking[e];
+    assign collector[e] = owner_q[e] ? coll_q[e] : (limited[e] ? limited_offer : offered[e]);
+  end
 
   // Bank reads
   logic [BANKS-1:0]               read_enable;
@@ -210,7 +292,7 @@ module opc_sched
     read_enable = '0;
     read_address = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int e = 0; e < WINDOW; e++) begin
+      for (int e = 0; e < PEND_DEPTH; e++) begin
         for (int s = 0; s < NSRC; s++) begin
           read_enable[b] = read_enable[b] | grant[e][s][b];
           read_address[b] = read_address[b] | ({ENTRY_W{grant[e][s][b]}} & entry_q[e][s]);
@@ -231,7 +313,7 @@ module opc_sched
 
     slot_op = '0;
     slot_bank = '0;
-    for (int e = 0; e < WINDOW; e++) begin
+    for (int e = 0; e < PEND_DEPTH; e++) begin
       for (int s = 0; s < NSRC; s++) begin
         filled = '0;
         for (int l = 0; l < NSRC; l++) begin
@@ -259,7 +341,7 @@ module opc_sched
         end
 
         for (int c = 0; c < NCOLL; c++) begin
-          if (valid_q[e] && coll_q[e][c]) begin
+          if (owning[e] && collector[e][c]) begin
             slot_op[c][s] = slot_op[c][s] | operation;
             slot_bank[c][s] = slot_bank[c][s] | bank_q[e][s];
           end
@@ -276,11 +358,7 @@ module opc_sched
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] pending_left;
 
   for (genvar e = 0; e < PEND_DEPTH; e++) begin : g_left
-    if (e < WINDOW) begin : g_window
-      assign pending_left[e] = pending_q[e] & ~grant[e];
-    end else begin : g_waiting
-      assign pending_left[e] = pending_q[e];
-    end
+    assign pending_left[e] = pending_q[e] & ~grant[e];
     assign read_complete[e] = valid_q[e] & ~|pending_q[e];
   end
 
@@ -376,40 +454,30 @@ module opc_sched
     end
   end
 
-  // Collector allocation: an entry that moves into the window takes the lowest free collector.
-  // The window and the pool are both NCOLL, so one is always free, and at most one entry
-  // enters per cycle. The dispatched collector is free again for grants at the next edge.
-  logic [NCOLL-1:0] held;
-  logic [NCOLL-1:0] free;
-  logic [NCOLL-1:0] allocated;
-
-  always_comb begin
-    held = '0;
-    for (int e = 0; e < WINDOW; e++) begin
-      held = held | ({NCOLL{valid_q[e]}} & coll_q[e]);
-    end
-  end
-
-  assign free = ~held | ({NCOLL{dispatch}} & coll_q[0]);
-  assign allocated = free & ~(free - 1'b1);
-
-  for (genvar e = 0; e < WINDOW; e++) begin : g_allocate
-    if (e + 1 < WINDOW) begin : g_inner
+  // Collector ownership moves with its entry, and the dispatched collector is free for the
+  // grants of the next cycle.
+  for (genvar e = 0; e < PEND_DEPTH; e++) begin : g_owner
+    if (e + 1 < PEND_DEPTH) begin : g_inner
       always_comb begin
         if (write_here[e]) begin
-          coll_next[e] = allocated;
+          owner_next[e] = 1'b0;
+          coll_next[e] = collector[e];
         end else if (dispatch) begin
-          coll_next[e] = coll_q[e+1];
+          owner_next[e] = owning[e+1];
+          coll_next[e] = collector[e+1];
         end else begin
-          coll_next[e] = coll_q[e];
+          owner_next[e] = owning[e];
+          coll_next[e] = collector[e];
         end
       end
-    end else begin : g_edge
+    end else begin : g_end
       always_comb begin
-        if (write_here[e] || dispatch) begin
-          coll_next[e] = allocated;
+        if (write_here[e]) begin
+          owner_next[e] = 1'b0;
+          coll_next[e] = collector[e];
         end else begin
-          coll_next[e] = coll_q[e];
+          owner_next[e] = owning[e];
+          coll_next[e] = collector[e];
         end
       end
     end
@@ -435,6 +503,7 @@ module opc_sched
     bank_q <= bank_next;
     pending_q <= pending_next;
     reported_q <= reported_next;
+    owner_q <= owner_next;
     coll_q <= coll_next;
   end
 
