@@ -46,7 +46,9 @@ eight slices in one beat. At ``LANES = 2`` the warp, the lane masks and the
 writeback and operand ports narrow to 16 lanes, the register file keeps its
 512 registers in half the macros, and the pipeline and instruction rates stay
 as they are. The lane rates then halve and the total comes near 230,000
-cells.
+cells. The first synthesis at ``LANES = 4`` gave 22,633 cells a slice and
+9,857 for the top's own logic, 190,921 in all, well under the estimates, so
+``LANES`` stays at the top of its range.
 
 The top holds the pending table, which is written straight from the issue
 pins, the arbiter and collector allocation, the writeback registers, and at its west end the
@@ -519,19 +521,18 @@ Floorplan
 Slice
 -----
 
-A slice is near square, about 120 um on a side at ``LANES = 4``.
-Utilization counts standard-cell area (taps, buffers and the clock tree
-included, fill and decap not) plus macro area, over core area, and it is
-measured on the routed slice. Its target is 62%.
+A slice is square, with a core of 111.1 x 111.2 um and an outline of
+113.2 x 113.4 um at ``LANES = 4``. Utilization counts standard-cell area
+(taps, buffers and the clock tree included, fill and decap not) plus macro
+area, over core area, and it is measured on the routed slice. Its target is
+62%.
 
-The outline is sized from the cell estimate with an allowance for scan
+The core is sized from the first synthesis with an allowance for scan
 flops, the clock tree and repair, which added 20 to 35% of cell area on
-earlier ASAP7 blocks. A slice has about 6,400 flops (the collectors alone
-hold 3 x 3 x 4 x 64 = 2,304 bits, the operand outputs 768 and the read data
-512) and about 34,000 other cells, mostly crossbar multiplexers and the
-unit's multipliers. At 0.29 um² a flop and about 0.08 um² for the rest,
-that is about 4,600 um², or 0.115 um² a cell. The swap to scan flops
-(0.36 um²) is part of the allowance.
+earlier ASAP7 blocks. That synthesis gave 22,633 cells and 3,513 um², of
+which 5,421 flops take 1,583 um² (the collectors alone hold
+3 x 3 x 4 x 64 = 2,304 bits, the operand outputs 768 and the read data 512).
+The plan's estimate of 40,000 cells had assumed a larger crossbar and unit.
 
 .. list-table::
    :header-rows: 1
@@ -539,22 +540,23 @@ that is about 4,600 um², or 0.115 um² a cell. The swap to scan flops
 
    * - Item
      - Area
-   * - Standard cells, 40,000 at 0.115 um²
-     - 4,600 um²
-   * - Allowance for scan, clock tree and repair, 30%
-     - 1,380 um²
+   * - Standard cells at first synthesis
+     - 3,513 um²
+   * - Allowance for scan, clock tree and repair, 34%
+     - 1,194 um²
    * - Register macros, 8 x 8.36 x 33.6 um
      - 2,247 um²
    * - Table macro, 16.72 x 42.0 um
      - 702 um²
    * - Total
-     - 8,929 um²
+     - 7,656 um²
    * - Core area at 62%
-     - 14,400 um² (120 x 120 um)
+     - 12,348 um² (111.1 x 111.2 um)
 
-Sizing at 62% from the first synthesis alone would end near 73% once scan,
-the tree and repair are added, so the outline carries the allowance and is
-corrected after the first routed run.
+The macro row sets the width at the same figure (see below), so the slice
+comes out square. Sizing at 62% from the synthesized area alone would end
+near 73% once scan, the tree and repair are added, which is why the core
+carries the allowance. It is corrected after the first routed run.
 
 The register macros stand in one row along the north edge, upright, in
 pairs whose pin edges face a shared logic channel. Every signal pin of the
@@ -574,15 +576,16 @@ and about 40 address and control nets, about 300 nets in all. An 11 um
 channel has 305 M3 and 229 M5 tracks. We count half of M3 as taken by the
 cells' own wiring and a tenth of M5 by straps, which leaves about 360
 tracks, or 83% use. Its cells (128 read-data flops, about 280 multiplexers
-and 560 hold buffers) need about 125 um², a third of its 370 um². The row is
-4 x (8.36 + 11 + 8.36) = 110.9 um wide, which leaves about 3 um between
-pairs inside the 120 um slice. Those gaps hold no cells and stay well under
-the 12 um limit for plain channels.
+and 560 hold buffers) need about 125 um², a third of its 370 um². Neighbouring
+pairs stand back to back on their pinless edges, so the row is
+4 x (8.36 + 11 + 8.36) = 110.9 um wide, with a 0.3 um gap between the west
+and east halves. That fixes the core width at 111.1 um. The only channel
+without cells is that gap, far under the 12 um limit for plain channels.
 
 The 16.72 um table macro does not fit in the row. Beside four register
 macros it would leave 5.84 um for three pin channels of about 420 pins each.
-It stands on the east edge below the row instead, with its pins facing west
-into the special-function unit. The crossbar and collectors fill the middle,
+It stands on the east edge directly below the row instead, with its pins
+facing west into the special-function unit. The crossbar and collectors fill the middle,
 and the operand output registers form a band along the south edge. Test
 pins are on the west edge.
 
@@ -604,8 +607,8 @@ pins are on the west edge.
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 10
 
-The 938 south pins over 120 um give 7.8 pins a micron, one pin every 128 nm,
-which is between two and three M5 tracks.
+The south and north pins sit on M5 at a pitch of 96 nm, two M5 tracks, so
+the 938 south pins take 90 um of the 113 um edge. The west pins sit on M4.
 
 Top
 ---
@@ -625,12 +628,13 @@ M7.
 
    * - Dimension
      - Value
-   * - Width: 40 + 8 x 120 + 7 x 4 um
-     - 1,028 um, about 1,030 um
-   * - Height: 6 + 120 + 24 um and margins
-     - about 152 um
+   * - Width: 40 (west end) + 8 x 113.2 + 7 x 4 + 2 (east end) um and
+       margins
+     - 979.0 um
+   * - Height: 6 + 113.4 + 24 um and margins
+     - 144.7 um
    * - Aspect ratio
-     - 1,030 / 152 = 6.8, about 7:1
+     - 979.0 / 144.7 = 6.8, about 7:1
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +656,10 @@ M7.
 The south pins face the slices, 938 under each, at the same pitch as the
 slice's own south edge. The issue pins sit at the middle of the north edge
 beside the pending table, and the writeback data pins above their slices.
-The top's own cells need far less than its 41,000 um² outside the slices.
-Its outline is set by the slice row and the pins.
+The top's first synthesis gave 9,857 cells of its own (1,518 um²) against
+the estimate of 25,000, far less than its 38,900 um² outside the slices, so
+its outline is set by the slice row and the pins. The south pins take
+8 x 90 = 720 um of the 905 um under the slices.
 
 Power
 =====
