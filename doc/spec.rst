@@ -669,9 +669,11 @@ only power. A slice has M1 and M2 rails, M5 straps, and M6 straps that are
 its supply pins. Its macros' M4 supply pins join the M5 straps. The top adds
 M7 straps that land on the slices' M6 pins, then M8 and M9 straps, fed from
 bumps on a 50 um grid over the whole top with VDD and VSS alternating in a
-checkerboard. Each bump feeds its own rail's M9 straps over its pad
-footprint, so the analysis has several source points per bump rather than
-one at its centre.
+checkerboard. Over the 979 x 145 um outline that is 20 columns of three
+bumps, 60 in all, half of them VDD. We take each bump's pad as 25 um square,
+half the pitch. Each bump feeds its own rail's M9 straps where they cross
+its pad footprint (two straps at the 12.5 um strap pitch), so the analysis
+has several source points per bump rather than one at its centre.
 
 Static drop is at most 3% per rail at 1.25 times the heavier of the
 sustained FP64 workload, the sustained special-function workload and scan
