@@ -20,7 +20,7 @@ def read_macros(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
-def register_groups(macros, lanes):
+def register_groups(macros):
     """Group the register macros by the lanes they hold, west to east."""
     groups = {}
     for macro in macros:
@@ -51,7 +51,7 @@ def place(macros, config, core):
         sys.exit(f"floorplan: unexpected macros {[m['name'] for m in others]}, "
                  f"{len(tables)} tables")
 
-    groups = register_groups(registers, config["lanes"])
+    groups = register_groups(registers)
     width = float(registers[0]["width"])
     height = float(registers[0]["height"])
     pair_width = 2 * width + channel

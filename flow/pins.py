@@ -84,7 +84,6 @@ def main():
     args = parser.parse_args()
 
     config = read_settings(args.config)
-    lanes = config["lanes"]
     pitch = config["pin_pitch"]
     die_x0, die_y0, die_x1, die_y1 = args.die
     core_x0, core_y0, core_x1, core_y1 = args.core
@@ -105,6 +104,7 @@ def main():
         for lane in held:
             low, high = spans.get(lane, (x0, x1))
             spans[lane] = (min(low, x0), max(high, x1))
+    lanes = len(spans)
     if sorted(spans) != list(range(lanes)):
         sys.exit(f"pins: lanes traced to macros are {sorted(spans)}")
     # Lanes that share macros split their span, lower lanes to the west.
@@ -144,6 +144,8 @@ def main():
             names = []
             for field in fields:
                 bits = buses.get((side, field), [])
+                if len(bits) % lanes:
+                    sys.exit(f"pins: {field} has {len(bits)} bits for {lanes} lanes")
                 per_lane = len(bits) // lanes
                 names += [name for _, name in bits[lane * per_lane:(lane + 1) * per_lane]]
             targets[side] += spread(names, *lane_span[lane])
@@ -166,6 +168,7 @@ def main():
         if "clk" in names:
             names.remove("clk")
             names.insert(len(names) // 2, "clk")
+        # Half a pitch spare between control pins lets lane pins interleave.
         width = len(names) * pitch * 1.5
         singles += spread(names, centre - width / 2, centre + width / 2)
         targets[side] = singles

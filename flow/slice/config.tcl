@@ -1,10 +1,10 @@
 # Lane slice layout settings, by stage
 
 set design opc_slice
-set lanes 4
 
-# Floorplan. The core is sized from the first synthesis, see the floorplan
-# section of the specification.
+# Floorplan. The first synthesis gave 3,515 um2 of cells; with 30% for scan,
+# the clock tree and repair, and 2,950 um2 of macros, 62% needs 12,150 um2.
+# The macro row of four 27.72 um pairs then sets a core of 111 um square.
 set site asap7sc7p5t
 set core_width 111.078
 set core_height 111.240
@@ -13,6 +13,8 @@ set macro_channel 11.000
 set macro_halo 1.000
 set max_plain_channel 12.000
 set target_utilization 62
+# Placed utilization must leave room for the tree and repair, yet not fall
+# so low that the outline is plainly too large.
 set utilization_margin 12
 set tap_distance 25
 
@@ -43,6 +45,6 @@ set scan_chains 4
 set scan_exclude {}
 set scan_balance_pct 2
 
-# Placement
+# Placement. The fanout bound makes repair build the buffer tree on scan_en.
 set place_density 0.68
-set scan_enable_fanout 24
+set max_fanout 24

@@ -117,7 +117,7 @@ dict for {chain net} $chain_end {
 }
 
 # Repair: buffer trees on wide nets such as scan_en, then setup
-set_max_fanout $scan_enable_fanout [current_design]
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
