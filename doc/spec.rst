@@ -828,8 +828,31 @@ the south port:
      - BIST start to done
      - 5,000
 
-The workload run also gives the activity for power. Other runs cover random
-traffic with conflicts and writebacks, the special-function unit against the
-model, BIST with and without injected macro faults, AHB-Lite and TAP access,
-and each reset alone in mid-traffic, all together, at its minimum length and
-with an access in the first cycle after it ends.
+The workload run (``test=workload``) also prints the start and end of each
+phase, which window the activity for power. The other runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - ``test=random`` (seeds 1 to 3)
+     - mixed traffic with bank conflicts and writebacks, against the
+       testbench's model of the arbiter
+   * - ``test=sfu``
+     - every function against the model's vectors, the results with no
+       valid table, reserved codes, and table access during a stream
+   * - ``test=bist``, ``test=bist_fault``, ``test=bist_traffic``
+     - a passing run from each side, injected stored-bit and write-mask
+       faults with only the faulty macro's bit set, and starts during traffic
+   * - ``test=bus``
+     - AHB-Lite registers and responses, the table load and readback, and
+       the TAP
+   * - ``test=reset``
+     - each reset alone in mid-traffic, all together at minimum length, in
+       each cycle of a crossing, and with an access in the first cycle after
+       each one
+   * - ``test=rules``
+     - each arbitration rule, the read reports, the hazard rule at its
+       tightest, and test mode
