@@ -69,6 +69,22 @@ module opc_sched
   localparam int DRAIN_W = $clog2(DRAIN + 1);
   localparam logic [DRAIN_W-1:0] DRAIN_FULL = DRAIN_W'(DRAIN);
 
+  // Merge flags, one for each pair of an older and a younger source
+  localparam int MERGE_W = NSRC * (NSRC - 1) / 2;
+
+  function automatic int merge_index(int older, int younger);
+    return younger * (younger - 1) / 2 + older;
+  endfunction
+
+  function automatic logic [MERGE_W-1:0] merge_column(int younger);
+    logic [MERGE_W-1:0] column;
+    column = '0;
+    for (int older = 0; older < younger; older++) begin
+      column[merge_index(older, younger)] = 1'b1;
+    end
+    return column;
+  endfunction
+
   // Pending table
   logic [PEND_DEPTH-1:0]                              valid_q;
   logic [PEND_DEPTH-1:0][1:0]                         kind_q;
@@ -77,7 +93,7 @@ module opc_sched
   logic [PEND_DEPTH-1:0][REG_W-1:0]                   dst_q;
   logic [PEND_DEPTH-1:0][WARP-1:0]                    mask_q;
   logic [PEND_DEPTH-1:0][NSRC-1:0]                    used_q;
-  logic [PEND_DEPTH-1:0][NSRC-1:0][NSRC-1:0]          leader_q;
+  logic [PEND_DEPTH-1:0][MERGE_W-1:0]                 merged_q;
   logic [PEND_DEPTH-1:0][NSRC-1:0][ENTRY_W-1:0]       entry_q;
   logic [PEND_DEPTH-1:0][NSRC-1:0][1:0]               bank_q;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0]         pending_q;
@@ -92,7 +108,7 @@ module opc_sched
   logic [PEND_DEPTH-1:0][REG_W-1:0]                   dst_next;
   logic [PEND_DEPTH-1:0][WARP-1:0]                    mask_next;
   logic [PEND_DEPTH-1:0][NSRC-1:0]                    used_next;
-  logic [PEND_DEPTH-1:0][NSRC-1:0][NSRC-1:0]          leader_next;
+  logic [PEND_DEPTH-1:0][MERGE_W-1:0]                 merged_next;
   logic [PEND_DEPTH-1:0][NSRC-1:0][ENTRY_W-1:0]       entry_next;
   logic [PEND_DEPTH-1:0][NSRC-1:0][1:0]               bank_next;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0]         pending_next;
@@ -107,7 +123,8 @@ module opc_sched
   logic [NSRC-1:0][REG_W-1:0]             new_source;
   logic [NSRC-1:0]                        new_used;
   logic [NSRC-1:0][REG_W-1:0]             new_key;
-  logic [NSRC-1:0][NSRC-1:0]              new_leader;
+  logic [MERGE_W-1:0]                     new_merged;
+  logic [NSRC-1:0]                        new_leads;
   logic [NSRC-1:0][BANKS-1:0]             new_pending;
   logic [NSRC-1:0][ENTRY_W-1:0]           new_entry;
   logic [NSRC-1:0][1:0]                   new_bank;
@@ -138,18 +155,20 @@ module opc_sched
     assign single_banks = BANKS'(1) << new_source[s][1:0];
     assign pair_banks = new_source[s][1] ? 4'b1100 : 4'b0011;
 
-    assign new_pending[s] = (new_used[s] & new_leader[s][s]) ? (new_wide ? pair_banks : single_banks) : '0;
+    assign new_pending[s] = (new_used[s] & new_leads[s]) ? (new_wide ? pair_banks : single_banks) : '0;
   end
 
-  // The leader of each merged group is its lowest source, and only it requests banks
+  // A merged group is read by its lowest source. Bit merge_index(older, s) marks source s
+  // as filled by the read of source older.
   always_comb begin
-    for (int s = 0; s < NSRC; s++) begin
-      new_leader[s] = '0;
-      new_leader[s][s] = 1'b1;
+    new_merged = '0;
+    new_leads = '1;
+    for (int s = 1; s < NSRC; s++) begin
       for (int older = s - 1; older >= 0; older--) begin
         if (new_used[older] && new_used[s] && new_key[older] == new_key[s]) begin
-          new_leader[s] = '0;
-          new_leader[s][older] = 1'b1;
+          new_merged = new_merged & ~merge_column(s);
+          new_merged[merge_index(older, s)] = 1'b1;
+          new_leads[s] = 1'b0;
         end
       end
     end
@@ -315,9 +334,9 @@ module opc_sched
     slot_bank = '0;
     for (int e = 0; e < PEND_DEPTH; e++) begin
       for (int s = 0; s < NSRC; s++) begin
-        filled = '0;
-        for (int l = 0; l < NSRC; l++) begin
-          filled = filled | ({BANKS{leader_q[e][s][l]}} & grant[e][l]);
+        filled = grant[e][s];
+        for (int older = 0; older < s; older++) begin
+          filled = filled | ({BANKS{merged_q[e][merge_index(older, s)]}} & grant[e][older]);
         end
         low = filled[0] | filled[2];
         high = filled[1] | filled[3];
@@ -392,7 +411,7 @@ module opc_sched
           dst_next[e] = iss_dst;
           mask_next[e] = iss_mask;
           used_next[e] = new_used;
-          leader_next[e] = new_leader;
+          merged_next[e] = new_merged;
           entry_next[e] = new_entry;
           bank_next[e] = new_bank;
           pending_next[e] = new_pending;
@@ -404,7 +423,7 @@ module opc_sched
           dst_next[e] = dst_q[e+1];
           mask_next[e] = mask_q[e+1];
           used_next[e] = used_q[e+1];
-          leader_next[e] = leader_q[e+1];
+          merged_next[e] = merged_q[e+1];
           entry_next[e] = entry_q[e+1];
           bank_next[e] = bank_q[e+1];
           pending_next[e] = pending_left[e+1];
@@ -416,7 +435,7 @@ module opc_sched
           dst_next[e] = dst_q[e];
           mask_next[e] = mask_q[e];
           used_next[e] = used_q[e];
-          leader_next[e] = leader_q[e];
+          merged_next[e] = merged_q[e];
           entry_next[e] = entry_q[e];
           bank_next[e] = bank_q[e];
           pending_next[e] = pending_left[e];
@@ -432,7 +451,7 @@ module opc_sched
           dst_next[e] = iss_dst;
           mask_next[e] = iss_mask;
           used_next[e] = new_used;
-          leader_next[e] = new_leader;
+          merged_next[e] = new_merged;
           entry_next[e] = new_entry;
           bank_next[e] = new_bank;
           pending_next[e] = new_pending;
@@ -444,7 +463,7 @@ module opc_sched
           dst_next[e] = dst_q[e];
           mask_next[e] = mask_q[e];
           used_next[e] = used_q[e];
-          leader_next[e] = leader_q[e];
+          merged_next[e] = merged_q[e];
           entry_next[e] = entry_q[e];
           bank_next[e] = bank_q[e];
           pending_next[e] = pending_left[e];
@@ -498,7 +517,7 @@ module opc_sched
     dst_q <= dst_next;
     mask_q <= mask_next;
     used_q <= used_next;
-    leader_q <= leader_next;
+    merged_q <= merged_next;
     entry_q <= entry_next;
     bank_q <= bank_next;
     pending_q <= pending_next;
