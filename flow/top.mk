@@ -88,3 +88,22 @@ top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/5_place_$(mode).rpt)
 
 $(TOP)/5_place_%.rpt: $(TOP)/5_place.odb constraints/opc_top_%.sdc flow/top/timing.tcl
 	TOP_MODE=$* $(call layout,flow/top/timing.tcl,$(TOP)/timing_$*.log)
+
+# Floorplan and scan targets on the placed top
+.PHONY: top-check top-check-bad opc_top-check
+top-check opc_top-check: $(TOP)/place.def
+	$(PYTHON) flow/top_check.py --config $(TOP_CONFIG) --def $< --slice-lef $(TOP_SLICE_LEF)
+
+# The check must refuse the placed top with a slice turned over, an operand
+# pin moved to the west edge and a flop moved to the fabric clock in mid-chain.
+top-check-bad: $(TOP)/place.def
+	sed -e 's/^\(    - u_slice_3 opc_slice .*\) N ;/\1 FN ;/' \
+	    -e '/^    - opd_a\[0\] /,/FIXED/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 96 \1 )/' \
+	    -e 's/ ( core_ready\$$_DFF_P_ CLK )//' \
+	    -e 's/^\(    - hclk ( PIN hclk )\)/\1 ( core_ready$$_DFF_P_ CLK )/' $< > $(TOP)/check_bad.def
+	! $(PYTHON) flow/top_check.py --config $(TOP_CONFIG) --def $(TOP)/check_bad.def \
+		--slice-lef $(TOP_SLICE_LEF) > $(TOP)/check_bad.log
+	grep -q 'u_slice_3 is FN' $(TOP)/check_bad.log
+	grep -q 'opd_a\[0\] is on the west side' $(TOP)/check_bad.log
+	grep -q 'changes clock at core_ready' $(TOP)/check_bad.log
+	@echo "top check refuses the bad floorplan"
