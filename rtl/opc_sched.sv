@@ -225,9 +225,9 @@ module opc_sched
   assign limited = {PEND_DEPTH{valid_q[PEND_DEPTH-1]}} & needing & ~younger_needing;
 
   // Bank arbitration, with and without the limited entry. Older entries get the same grants in
-  // both, so the choice waits only for their outcome. An entry without reads is never left out,
-  // because it takes a collector in its first unlimited cycle and nothing younger is accepted
-  // before that cycle.
+  // both, so the choice waits only for their outcome. An entry without reads counts as left
+  // out only while no entry is limited, because it takes a collector in its first unlimited
+  // cycle and nothing younger is accepted before that cycle.
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] request_all;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] request_held;
   logic [PEND_DEPTH-1:0][NSRC-1:0][BANKS-1:0] grant_all;
