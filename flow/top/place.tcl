@@ -15,10 +15,6 @@ read_db $out/4_scan.odb
 read_sdc $::env(TOP_SDC)
 source $::env(KIT_RC)
 
-# Repair sees test mode as well: with test_mode free, the fabric reset's
-# test bypass and the folded macro inputs are timed beside the functional
-# paths. Each sign-off mode is timed on its own afterwards.
-unset_case_analysis [get_ports test_mode]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
@@ -127,6 +123,14 @@ set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Capture mode holds test_mode high, which puts the fabric reset's test
+# bypass on the data path, so setup is repaired there too and then the
+# functional case is restored for the reports. Each sign-off mode is timed
+# on its own by the timing stage.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
