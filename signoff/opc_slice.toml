@@ -4,8 +4,8 @@ design = "designs/opc_slice.json"
 patience = 3
 
 [files]
-synth = "build/opc_slice/synth.v"
-def = "build/opc_slice/final.def"
+synth = "build/opc_slice/1_synth.v"
+def = "build/opc_slice/6_final.def"
 gds = "build/opc_slice/final.gds"
 
 [[mode]]
@@ -37,3 +37,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# The slice's own port budgets, from the top's floorplan: every input is
+# registered at the pins and every output comes from a register, so the
+# budgets only split the wire between a top register and a slice register
+# (see the constraints' derivation).
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["opd_*", "sfu_*"]
+output_ns = [0.0, 0.450]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
