@@ -889,14 +889,14 @@ other two running.
 
 No port takes a transfer while the logic behind it is in reset:
 
-* ``iss_ready`` and ``wb_ready`` are low from the second rising edge of
-  ``clk`` after ``rst_n`` falls until every slice reports that its reset has
-  passed through all its pipelines. An instruction taken at either of the
-  first two edges is lost, like every other instruction in flight, and a
-  writeback taken at either of them may or may not be written. After
-  ``rst_n`` rises, the readies come back at the seventh rising edge of
-  ``clk`` after the first one at which ``rst_n`` is high, and a transfer can
-  be taken in the first cycle in which they are high.
+* ``iss_ready`` and ``wb_ready`` are low at every rising edge of ``clk`` at
+  which ``rst_n`` is low, and stay low after it rises until every slice
+  reports that its reset has passed through all its pipelines. Instructions
+  in flight when ``rst_n`` falls are lost, and a writeback taken in the last
+  two edges before it falls may or may not be written. The readies come back
+  at the seventh rising edge of ``clk`` after the first one at which
+  ``rst_n`` is high, and a transfer can be taken in the first cycle in which
+  they are high.
 * ``opd_valid`` and ``sfu_valid`` can still rise at the first three rising
   edges of ``clk`` after ``rst_n`` falls, because the slices take the reset
   two edges after the top, and ``iss_rd_done`` at the first. Each such
