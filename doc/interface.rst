@@ -499,9 +499,8 @@ given in Arbitration below, and every instruction's latency follows from it:
 the last read granted at edge g gives operands in cycle g + 6 or later.
 
 Instructions are delivered in acceptance order, over ``opd_*`` and ``sfu_*``
-together. Dispatch keeps these spacings: two FP64 instructions leave at
-least two cycles apart, two special-function instructions at least
-``LANES`` cycles apart. A stream of conflict-free instructions of one kind is
+together. Two FP64 instructions are dispatched at least two cycles apart,
+and two special-function instructions at least ``LANES`` cycles apart. A stream of conflict-free instructions of one kind is
 therefore delivered at one a cycle (FP32), one every two cycles (FP64) or
 one every ``LANES`` cycles (special function). For 256 instructions, the
 count from the first delivery to one past the last is 256, 511 and 1021 at
