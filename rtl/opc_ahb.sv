@@ -32,7 +32,6 @@ module opc_ahb
   output logic        req_write,
   output logic [31:0] req_wdata,
   input  logic        core_ack,
-  input  logic        core_echo,
   input  logic        resp_err,
   input  logic [31:0] resp_rdata,
 
@@ -44,6 +43,12 @@ module opc_ahb
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4F50_4301;
+
+  // hclk cycles that a request dropped without an answer keeps the channel
+  // busy. The core may still take it and answer for up to four core cycles,
+  // and the answer needs three more hclk edges to clear our synchronizer, so
+  // seven cycles cover a core clock as slow as hclk.
+  localparam logic [2:0] HOLDOFF = 3'd7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -64,7 +69,6 @@ module opc_ahb
   logic       size_word;
 
   logic       ack_sync;
-  logic       echo_sync;
   logic       up_sync;
   logic       valid_sync;
   logic       busy_sync;
@@ -72,17 +76,18 @@ module opc_ahb
 
   logic       accept;
   logic       channel_free;
+  logic [2:0] holdoff;
   logic       send;
   logic       answer_fabric;
   logic [31:0] status_word;
 
   // Core-side status and handshake answers
   opc_sync #(
-    .WIDTH (6)
+    .WIDTH (5)
   ) u_sync (
     .clk (hclk),
-    .d   ({core_ack, core_echo, core_up, tbl_valid, bist_busy, bist_done}),
-    .q   ({ack_sync, echo_sync, up_sync, valid_sync, busy_sync, done_sync})
+    .d   ({core_ack, core_up, tbl_valid, bist_busy, bist_done}),
+    .q   ({ack_sync, up_sync, valid_sync, busy_sync, done_sync})
   );
 
   // bist_pass is steady whenever done reads high, so done qualifies it here.
@@ -102,9 +107,9 @@ module opc_ahb
   end
 
   // Data phase
-  // The core may still answer a request that we dropped, so a new one waits
-  // until the core has seen our request low (echo) and lowered its acknowledge.
-  assign channel_free = !req && !ack_sync && !echo_sync;
+  // A request dropped by a reset or an abandoned access may still be answered,
+  // so the next one waits out the holdoff as well as the acknowledge.
+  assign channel_free = !req && !ack_sync && (holdoff == '0);
   assign answer_fabric = fabric_rst_n && (state == DECODE) && addr_in_map && size_word && addr_fabric;
   assign send = fabric_rst_n && (state == DECODE) && addr_in_map && size_word && !addr_fabric
                 && up_sync && channel_free;
@@ -172,6 +177,16 @@ module opc_ahb
       req <= 1'b1;
     end else if (state == WAIT_CORE && (ack_sync || !up_sync)) begin
       req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      holdoff <= HOLDOFF;
+    end else if (state == WAIT_CORE && !ack_sync && !up_sync) begin
+      holdoff <= HOLDOFF;
+    end else if (holdoff != '0) begin
+      holdoff <= holdoff - 1'b1;
     end
   end
 

@@ -17,7 +17,6 @@ module opc_csr
   input  logic                  req_write,
   input  logic [31:0]           req_wdata,
   output logic                  ack,
-  output logic                  echo,
   output logic                  resp_err,
   output logic [31:0]           resp_rdata,
   output logic                  core_up,
@@ -71,12 +70,6 @@ module opc_csr
     .d   (req),
     .q   (req_sync)
   );
-
-  // The echo runs through reset as well, so the fabric side always sees the
-  // request level that we last sampled.
-  always_ff @(posedge clk) begin
-    echo <= req_sync;
-  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

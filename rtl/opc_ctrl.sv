@@ -1,7 +1,7 @@
 // West-end control block: AHB-Lite slave, TAP, BIST sequencer and table control
 //
 // The AHB-Lite slave runs on hclk and the TAP on tck, and each reaches the core
-// clock only through a request level and its echo or acknowledge, with the data
+// clock only through a request level and its acknowledge or echo, with the data
 // held steady beside them. Registers, BIST and table control run on the core
 // clock and answer ERROR, or ignore the TAP, while the core is in reset.
 module opc_ctrl
@@ -93,7 +93,6 @@ module opc_ctrl
   logic        req_write;
   logic [31:0] req_wdata;
   logic        ack;
-  logic        echo;
   logic        resp_err;
   logic [31:0] resp_rdata;
   logic        core_up;
@@ -138,7 +137,6 @@ module opc_ctrl
     .req_write     (req_write),
     .req_wdata     (req_wdata),
     .core_ack      (ack),
-    .core_echo     (echo),
     .resp_err      (resp_err),
     .resp_rdata    (resp_rdata),
     .core_up       (core_up),
@@ -172,7 +170,6 @@ module opc_ctrl
     .req_write     (req_write),
     .req_wdata     (req_wdata),
     .ack           (ack),
-    .echo          (echo),
     .resp_err      (resp_err),
     .resp_rdata    (resp_rdata),
     .core_up       (core_up),
