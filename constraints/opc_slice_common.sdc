@@ -12,10 +12,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # Port groups
-set north_inputs [get_ports {rst_n wb_* rd_* xb_* dsp_* tbl_valid tbl_req tbl_we tbl_addr* tbl_wdata* bist_mode bist_clr bist_we bist_re bist_addr* bist_wdata* bist_wmask* bist_rexp*}]
+set north_inputs [get_ports {rst_n test_mode wb_* rd_* xb_* dsp_* tbl_valid tbl_req tbl_we tbl_addr* tbl_wdata* bist_mode bist_clr bist_we bist_re bist_addr* bist_wdata* bist_wmask* bist_rexp*}]
 set north_outputs [get_ports {tbl_rdata* bist_fail* rst_done}]
 set south_outputs [get_ports {opd_* sfu_*}]
-set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
 
 # Loads

@@ -48,5 +48,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
 # between the slice's output registers and the top's mean arrival, 410 ps.
 # We give it 450 ps, which leaves the slice 358 ps.
 #
-# Scan and test mode pins get 40% of the period, as at the top.
+# Scan pins get 40% of the period, as at the top. Test mode, a static pin,
+# takes the north inputs' budget.
 source constraints/opc_slice_ports.sdc

@@ -13,7 +13,7 @@ set_output_delay {*}$core -min 0 $north_outputs
 set_output_delay {*}$core -max 450 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
-# Scan and test mode
+# Scan
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
