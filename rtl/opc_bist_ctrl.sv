@@ -158,7 +158,12 @@ module opc_bist_ctrl
   always_ff @(posedge clk) begin
     if (state == COLLECT) begin
       fail <= bist_fail_in;
-      pass <= ~|bist_fail_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RELEASE) begin
+      pass <= ~|fail;
     end
   end
 
