@@ -40,11 +40,13 @@ foreach inst [$block getInsts] {
   }
 
   # The scan flop has QN alone and stores D as the plain flop does, so D,
-  # CLK and QN move over unchanged. Each stage inverts the shifted data.
+  # CLK and QN move over unchanged, and it keeps the flop's fence. Each
+  # stage inverts the shifted data.
   set nets [dict create]
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}] $name]
   foreach pin {D CLK QN} {
@@ -54,6 +56,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   incr swapped
 }
 close $excluded
