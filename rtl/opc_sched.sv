@@ -554,10 +554,16 @@ module opc_sched
   // Grant and dispatch registers, E1
   logic [1:0] oldest_coll;
 
+  // The oldest entry is never the limited one, because a dispatch frees a collector for the
+  // entry behind it, so its collector is either held already or offered from state.
+  logic [NCOLL-1:0] oldest_collector;
+
+  assign oldest_collector = owner_q[0] ? coll_q[0] : offered[0];
+
   always_comb begin
     oldest_coll = '0;
     for (int c = 0; c < NCOLL; c++) begin
-      if (coll_q[0][c]) begin
+      if (oldest_collector[c]) begin
         oldest_coll = 2'(c);
       end
     end
