@@ -122,7 +122,6 @@ module opc_sched
   logic                                   new_special;
   logic [NSRC-1:0][REG_W-1:0]             new_source;
   logic [NSRC-1:0]                        new_used;
-  logic [NSRC-1:0][REG_W-1:0]             new_key;
   logic [MERGE_W-1:0]                     new_merged;
   logic [NSRC-1:0]                        new_leads;
   logic [NSRC-1:0][BANKS-1:0]             new_pending;
@@ -147,8 +146,6 @@ module opc_sched
       assign new_used[s] = iss_src_en[s] & ~new_special;
     end
 
-    // A pair is named by its even register, so bit 0 drops out of the merge compare
-    assign new_key[s] = {new_source[s][REG_W-1:1], new_source[s][0] & ~new_wide};
     assign new_entry[s] = new_source[s][REG_W-1:2];
     assign new_bank[s] = {new_source[s][1], new_source[s][0] & ~new_wide};
 
@@ -159,13 +156,27 @@ module opc_sched
   end
 
   // A merged group is read by its lowest source. Bit merge_index(older, s) marks source s
-  // as filled by the read of source older.
+  // as filled by the read of source older. A pair is named by its even register, so bit 0
+  // is compared only for single reads. The kind enters after the compare because the
+  // issue inputs arrive late and this path ends at the pending table.
+  logic [MERGE_W-1:0] same_upper;
+  logic [MERGE_W-1:0] same_lowest;
+
+  always_comb begin
+    for (int s = 1; s < NSRC; s++) begin
+      for (int older = 0; older < s; older++) begin
+        same_upper[merge_index(older, s)] = new_source[s][REG_W-1:1] == new_source[older][REG_W-1:1];
+        same_lowest[merge_index(older, s)] = new_source[s][0] == new_source[older][0];
+      end
+    end
+  end
+
   always_comb begin
     new_merged = '0;
     new_leads = '1;
     for (int s = 1; s < NSRC; s++) begin
       for (int older = s - 1; older >= 0; older--) begin
-        if (new_used[older] && new_used[s] && new_key[older] == new_key[s]) begin
+        if (new_used[older] && new_used[s] && same_upper[merge_index(older, s)] && (same_lowest[merge_index(older, s)] || new_wide)) begin
           new_merged = new_merged & ~merge_column(s);
           new_merged[merge_index(older, s)] = 1'b1;
           new_leads[s] = 1'b0;
