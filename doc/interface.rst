@@ -916,8 +916,8 @@ Minimum reset lengths
 A reset must be low for at least the number of rising clock edges below.
 Each length comes from the reset synchronizers and the handshakes in the
 control block. No reset needs edges of a clock other than its own, because
-every crossing recovers from a reset of one side through its own
-request, acknowledge and echo levels.
+every crossing recovers from a reset of one side through its own request
+and acknowledge levels.
 
 .. list-table::
    :header-rows: 1
@@ -938,7 +938,9 @@ request, acknowledge and echo levels.
      - The slave's state and response flops take ``hresetn`` itself as a
        synchronous reset, and its request to the core is cleared by the
        synchronized fabric reset, which stays low for two more edges. The
-       core side drops its acknowledge when it sees the request fall.
+       core side drops its acknowledge when it sees the request fall, and
+       the fabric side sends no core-side request for seven ``hclk`` cycles
+       after its reset, so a late answer cannot be taken for a new access.
    * - ``trst_n``
      - none
      - The TAP is cleared asynchronously, with ``tck`` running or not.

@@ -86,13 +86,13 @@ The three clocks are asynchronous. Every signal that crosses between them
 goes through a two-stage synchronizer (``opc_sync``), and every crossing path
 is bounded at one core period in the constraints. Multi-bit transfers use a
 request level with its data held steady beside it. The AHB-Lite path to the
-core-side registers is a four-phase handshake in which the core also returns
-an echo of the request level it last sampled. The fabric side sends a new
-request only when its request, the acknowledge and the echo are all low, so a
-request that one side dropped in reset is never answered late or performed
-twice. The TAP's BIST start is a level that the core echoes back in the same
-way, and a level that rose before or during a core reset never starts a
-run.
+core-side registers is a four-phase handshake. A request that one side drops
+in reset can still be taken by the core and answered a few core cycles later,
+so after such a drop the fabric side keeps the channel closed for seven
+``hclk`` cycles, long enough for a late answer to clear its synchronizer.
+A request is therefore never answered late to the wrong access or performed
+twice. The TAP's BIST start is a level that the core echoes back, and a level
+that rose before or during a core reset never starts a run.
 
 Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are
 asserted asynchronously and released through a reset synchronizer
