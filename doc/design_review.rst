@@ -43,7 +43,7 @@ their plusargs, as the testbench and sign-off name them.
      - At ``LANES = 2`` the SIMD, the warp and the ports are 16 lanes wide,
        the 512 registers fit in half the macros, and the pipeline is
        unchanged.
-     - A testbench run at ``LANES = 2``, not yet written
+     - Every testbench run at ``LANES = 2``, from ``tests/run_lanes2.sh``
    * - 4
      - Writebacks sampled in the cycles after ``rst_n`` rose reached slices
        still in reset, and AHB-Lite writes completed while the core was in
