@@ -4,8 +4,8 @@ design = "designs/opc_top.json"
 patience = 3
 
 [files]
-synth = "build/opc_top/synth.v"
-def = "build/opc_top/final.def"
+synth = "build/opc_top/1_synth.v"
+def = "build/opc_top/6_final.def"
 gds = "build/opc_top/final.gds"
 
 [[mode]]
@@ -30,9 +30,9 @@ sdc = ["constraints/opc_top_tap.sdc"]
 
 [[macro]]
 name = "opc_slice"
-lef = "build/opc_slice/views/opc_slice.lef"
+lef = "build/opc_slice/opc_slice.lef"
 gds = "build/opc_slice/final.gds"
-lib = { slow = "build/opc_slice/views/opc_slice_SS.lib", typical = "build/opc_slice/views/opc_slice_TT.lib", fast = "build/opc_slice/views/opc_slice_FF.lib" }
+lib = { slow = "build/opc_slice/opc_slice_ss.lib", typical = "build/opc_slice/opc_slice_tt.lib", fast = "build/opc_slice/opc_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
