@@ -73,6 +73,7 @@ module opc_slice
 );
 
   localparam int RF_MACROS = BANKS * RF_PER_BANK;
+  localparam int BIST_GROUPS = 2 * RF_PER_BANK + 1;
 
   logic                     reset_n;
 
@@ -85,13 +86,13 @@ module opc_slice
   logic [7:0]               tbl_addr_pin;
   logic [63:0]              tbl_wdata_pin;
 
-  logic                     bist_mode_pin;
+  logic [BIST_GROUPS-1:0]   bist_mode_pin;
   logic                     bist_clr_pin;
   logic                     bist_we_pin;
   logic                     bist_re_pin;
   logic [7:0]               bist_addr_pin;
-  logic [1:0]               bist_wdata_pin;
-  logic [1:0]               bist_wmask_pin;
+  logic [BIST_GROUPS-1:0][1:0] bist_wdata_pin;
+  logic [BIST_GROUPS-1:0][1:0] bist_wmask_pin;
   logic [1:0]               bist_rexp_pin;
 
   logic [BANKS-1:0]         bank_write;
@@ -134,12 +135,18 @@ module opc_slice
   end
 
   // E2 pin registers
+  // bist_mode and the data and mask pattern codes are registered once for
+  // each group of macros that share their write data (one bank parity and
+  // one lane pair) and once for the table. A single register drove some
+  // 1,300 multiplexer legs and, in capture, the read-data folds behind them,
+  // and its buffer tree alone took most of the cycle. A copy per group keeps
+  // the multiplexers that synthesis shares between the two banks of a group.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rd_en_pin <= '0;
       tbl_valid_pin <= 1'b0;
       tbl_req_pin <= 1'b0;
-      bist_mode_pin <= 1'b0;
+      bist_mode_pin <= '0;
       bist_clr_pin <= 1'b0;
       bist_we_pin <= 1'b0;
       bist_re_pin <= 1'b0;
@@ -147,7 +154,7 @@ module opc_slice
       rd_en_pin <= rd_en;
       tbl_valid_pin <= tbl_valid;
       tbl_req_pin <= tbl_req;
-      bist_mode_pin <= bist_mode;
+      bist_mode_pin <= {BIST_GROUPS{bist_mode}};
       bist_clr_pin <= bist_clr;
       bist_we_pin <= bist_we;
       bist_re_pin <= bist_re;
@@ -160,8 +167,8 @@ module opc_slice
     tbl_addr_pin <= tbl_addr;
     tbl_wdata_pin <= tbl_wdata;
     bist_addr_pin <= bist_addr;
-    bist_wdata_pin <= bist_wdata;
-    bist_wmask_pin <= bist_wmask;
+    bist_wdata_pin <= {BIST_GROUPS{bist_wdata}};
+    bist_wmask_pin <= {BIST_GROUPS{bist_wmask}};
     bist_rexp_pin <= bist_rexp;
   end
 
@@ -187,6 +194,7 @@ module opc_slice
   for (genvar m = 0; m < RF_MACROS; m++) begin : rf
     localparam int BANK = m / RF_PER_BANK;
     localparam int PAIR = m % RF_PER_BANK;
+    localparam int GROUP = (BANK % 2) * RF_PER_BANK + PAIR;
 
     logic [63:0] write_data;
     logic [63:0] write_mask;
@@ -205,13 +213,13 @@ module opc_slice
       .wr_entry   (write_entry),
       .wr_data    (write_data),
       .wr_mask    (write_mask),
-      .bist_mode  (bist_mode_pin),
+      .bist_mode  (bist_mode_pin[GROUP]),
       .bist_clr   (bist_clr_pin),
       .bist_we    (bist_we_pin),
       .bist_re    (bist_re_pin),
       .bist_addr  (bist_addr_pin),
-      .bist_wdata (bist_wdata_pin),
-      .bist_wmask (bist_wmask_pin),
+      .bist_wdata (bist_wdata_pin[GROUP]),
+      .bist_wmask (bist_wmask_pin[GROUP]),
       .bist_rexp  (bist_rexp_pin),
       .rd_data    (bank_data[32*LANES*BANK + 64*PAIR +: 64]),
       .bist_fail  (bist_fail[m])
@@ -231,13 +239,13 @@ module opc_slice
     .sfu_rd_en   (sfu_rd_en),
     .sfu_rd_addr (sfu_rd_addr),
     .sfu_rd_data (sfu_rd_data),
-    .bist_mode   (bist_mode_pin),
+    .bist_mode   (bist_mode_pin[BIST_GROUPS-1]),
     .bist_clr    (bist_clr_pin),
     .bist_we     (bist_we_pin),
     .bist_re     (bist_re_pin),
     .bist_addr   (bist_addr_pin),
-    .bist_wdata  (bist_wdata_pin),
-    .bist_wmask  (bist_wmask_pin),
+    .bist_wdata  (bist_wdata_pin[BIST_GROUPS-1]),
+    .bist_wmask  (bist_wmask_pin[BIST_GROUPS-1]),
     .bist_rexp   (bist_rexp_pin),
     .rd_data     (tbl_rdata),
     .bist_fail   (bist_fail[MACROS-1])
