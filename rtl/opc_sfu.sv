@@ -170,9 +170,22 @@ module opc_sfu
     end
   end
 
+  // Queue head
+  // Selected by constant index, because the queue depth need not be a power of two.
+  logic [INFO_W-1:0] info_head;
+
+  always_comb begin
+    info_head = info[0];
+    for (int entry = 1; entry < INFO_DEPTH; entry++) begin
+      if (info_read == INFO_PTR_W'(entry)) begin
+        info_head = info[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (last_result) begin
-      {out_tag, out_dst, out_mask} <= info[info_read];
+      {out_tag, out_dst, out_mask} <= info_head;
     end
   end
 
