@@ -27,9 +27,9 @@ export SLICE_CONFIG
 export SLICE_SDC
 
 .PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-views \
-	slice-check slice-check-bad
+	slice-timing slice-check opc_slice-check slice-check-bad
 
-slice: slice-views slice-check
+slice: slice-views slice-timing slice-check
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-power: $(SLICE)/3_power.odb
@@ -90,6 +90,17 @@ $(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/
 $(SLICE)/5_place.odb: $(SLICE)/place.sum
 	$(call layout,flow/slice/place.tcl,$(SLICE)/5_place.log)
 
+$(SLICE)/place.def: $(SLICE)/5_place.odb
+
+# Each sign-off mode timed on the placed slice
+SLICE_MODES := func shift capture bist
+
+slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE)/5_place_$(mode).rpt)
+
+$(SLICE)/5_place_%.rpt: $(SLICE)/5_place.odb constraints/opc_slice_%.sdc $(SLICE_SDC_FILES) \
+	flow/slice/timing.tcl
+	SLICE_MODE=$* $(call layout,flow/slice/timing.tcl,$(SLICE)/timing_$*.log)
+
 # Views for the top, one corner a session. The views' constraints leave out
 # the input drivers, because a timing model would count them into every arc.
 $(SLICE)/views.sdc: $(SLICE_SDC)
@@ -104,8 +115,8 @@ $(SLICE)/opc_slice_%.lib: $(SLICE)/5_place.odb $(SLICE)/views.sdc $(SLICE_SDC_FI
 	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
 
 # Floorplan and scan targets on the placed slice
-slice-check: $(SLICE)/5_place.odb flow/check_floorplan.py
-	$(PYTHON) flow/check_floorplan.py --config $(SLICE_CONFIG) --def $(SLICE)/5_place.def \
+slice-check opc_slice-check: $(SLICE)/place.def flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --config $(SLICE_CONFIG) --def $(SLICE)/place.def \
 		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # The checker must refuse a floorplan that misses its targets: each kind of

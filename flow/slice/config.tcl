@@ -46,5 +46,8 @@ set scan_exclude {}
 set scan_balance_pct 2
 
 # Placement. The fanout bound makes repair build the buffer tree on scan_en.
+# Every output port gets its own buffer of this size, which drives the top's
+# wire to its port buffers.
 set place_density 0.68
 set max_fanout 24
+set output_buffer BUFx4_ASAP7_75t_R

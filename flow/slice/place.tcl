@@ -1,4 +1,4 @@
-# Slice placement: global placement, scan stitching, repair, legalization
+# Slice placement: global placement, scan stitching, port buffers, repair, legalization
 
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
@@ -116,11 +116,36 @@ dict for {chain net} $chain_end {
   $bterm connect $net
 }
 
+# Output port buffers. Each output gets its own driver, sized for the
+# top's wire to its port buffers, so the timing views carry a clean arc.
+# Repair would trade them down for area, so they are kept as inserted.
+buffer_ports -outputs -buffer_cell $output_buffer
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach pin [[$bterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend port_buffers [[$pin getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+
 # Repair: buffer trees on wide nets such as scan_en, then setup
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Capture and shift hold test_mode high, which puts the read-data folds of
+# the macro wrappers on the data path, so setup is repaired there too and
+# then the functional case is restored for the reports. Each sign-off mode
+# is timed on its own by the timing stage.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
@@ -135,3 +160,4 @@ report_design_area >> $out/5_place_timing.rpt
 
 write_db $out/5_place.odb
 write_def $out/5_place.def
+file copy -force $out/5_place.def $out/place.def
