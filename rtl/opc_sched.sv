@@ -11,6 +11,7 @@ module opc_sched
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           port_rst_n,
   input  logic                           core_ready,
   input  logic                           bist_hold,
   input  logic                           tbl_wait,
@@ -639,17 +640,26 @@ module opc_sched
   end
 
   // Ready flags and writeback W0
+  // The flags are registered, but the synchronizer's output, which falls as soon as
+  // rst_n does, also closes both ports. Without it a transfer would be taken at the
+  // first edge of a reset and then dropped by the synchronous reset behind it.
+  logic iss_ready_q;
+  logic wb_ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      iss_ready <= 1'b0;
-      wb_ready <= 1'b0;
+      iss_ready_q <= 1'b0;
+      wb_ready_q <= 1'b0;
       w0_valid <= 1'b0;
     end else begin
-      iss_ready <= core_ready & ~bist_hold & ~valid_next[PEND_DEPTH-1];
-      wb_ready <= core_ready & ~bist_hold;
+      iss_ready_q <= core_ready & ~bist_hold & ~valid_next[PEND_DEPTH-1];
+      wb_ready_q <= core_ready & ~bist_hold;
       w0_valid <= wb_valid & wb_ready;
     end
   end
+
+  assign iss_ready = iss_ready_q & port_rst_n;
+  assign wb_ready = wb_ready_q & port_rst_n;
 
   always_ff @(posedge clk) begin
     w0_wide <= wb_wide;
@@ -679,7 +689,7 @@ module opc_sched
       core_idle <= 1'b0;
     end else begin
       quiet_cycles_q <= quiet_cycles_next;
-      core_idle <= (quiet_cycles_next == DRAIN_FULL) & ~iss_ready & ~wb_ready;
+      core_idle <= (quiet_cycles_next == DRAIN_FULL) & ~iss_ready_q & ~wb_ready_q;
     end
   end
 

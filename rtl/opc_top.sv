@@ -125,6 +125,7 @@ module opc_top
   opc_sched u_sched (
     .clk         (clk),
     .rst_n       (top_rst_n),
+    .port_rst_n  (core_rst_n),
     .core_ready  (core_ready),
     .bist_hold   (bist_hold),
     .tbl_wait    (tbl_wait),
