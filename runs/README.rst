@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+One row per run that decided something, newest last. WNS and TNS are setup
+slack at the slow corner in the worst mode, in ps. Hold, overflow and DRC are
+left blank where the stage does not measure them yet. Area is standard-cell
+area (taps and buffers included) plus macros, in um2, at the stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R1
+     - 09a9e7b
+     - opc_slice
+     - synthesis
+     - 0 (estimate)
+     - 0
+     -
+     -
+     -
+     - 6,402
+     - `First synthesis and the choice of LANES <r1_first_synthesis.rst>`_
+   * - R2
+     - 0a22c65
+     - opc_slice
+     - placement
+     - -183.5 (capture)
+     - -28,159
+     -
+     -
+     -
+     - 7,094
+     - `Capture mode at the slice's placement <r2_slice_capture.rst>`_
+   * - R3
+     - 5ff473e
+     - opc_slice
+     - placement
+     - +42.7 (capture)
+     - 0
+     -
+     -
+     -
+     - 7,215
+     - `First placement of both levels <r3_first_placement.rst>`_
+   * - R3
+     - 5ff473e
+     - opc_top
+     - placement
+     - +17.6 (func)
+     - 0
+     -
+     -
+     -
+     - 106,075
+     - `First placement of both levels <r3_first_placement.rst>`_
