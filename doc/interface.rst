@@ -130,8 +130,9 @@ Issue port (``core_clk``)
    * - ``iss_ready``
      - 1
      - out
-     - Registered. High when the pending table can take an instruction at
-       the coming edge. It does not depend on ``iss_valid``.
+     - Registered, and forced low at once while the synchronized core reset
+       is low. High when the pending table can take an instruction at the
+       coming edge. It does not depend on ``iss_valid``.
    * - ``iss_kind``
      - 2
      - in
@@ -191,7 +192,8 @@ Writeback port (``core_clk``)
    * - ``wb_ready``
      - 1
      - out
-     - Registered. Low only while the core is in reset or not yet ready, and
+     - Registered, and forced low at once while the synchronized core reset
+       is low. Low only while the core is in reset or not yet ready, and
        around a BIST run.
    * - ``wb_wide``
      - 1

@@ -46,9 +46,10 @@ eight slices in one beat. At ``LANES = 2`` the warp, the lane masks and the
 writeback and operand ports narrow to 16 lanes, the register file keeps its
 512 registers in half the macros, and the pipeline and instruction rates stay
 as they are. The lane rates then halve and the total comes near 230,000
-cells. The first synthesis at ``LANES = 4`` gave 22,633 cells a slice and
-9,857 for the top's own logic, 190,921 in all, well under the estimates, so
-``LANES`` stays at the top of its range.
+cells. The first synthesis at ``LANES = 4`` gave 22,642 cells a slice and
+9,857 for the top's own logic, 190,993 in all, well under the estimates.
+``LANES = 2`` would take the total near 110,000, further from 345,000, so
+``LANES`` stays at 4.
 
 The top holds the pending table, which is written straight from the issue
 pins, the arbiter and collector allocation, the writeback registers, and at its west end the
@@ -529,10 +530,11 @@ area, over core area, and it is measured on the routed slice. Its target is
 
 The core is sized from the first synthesis with an allowance for scan
 flops, the clock tree and repair, which added 20 to 35% of cell area on
-earlier ASAP7 blocks. That synthesis gave 22,633 cells and 3,513 um², of
-which 5,421 flops take 1,583 um² (the collectors alone hold
-3 x 3 x 4 x 64 = 2,304 bits, the operand outputs 768 and the read data 512).
-The plan's estimate of 40,000 cells had assumed a larger crossbar and unit.
+earlier ASAP7 blocks. That synthesis gave 22,642 cells (macros included)
+and 3,513 um² of standard cells, of which 5,421 flops take 1,583 um² (the
+collectors alone hold 3 x 3 x 4 x 64 = 2,304 bits, the operand outputs 768
+and the read data 512). The run record of the first synthesis gives the
+details.
 
 .. list-table::
    :header-rows: 1
@@ -542,19 +544,20 @@ The plan's estimate of 40,000 cells had assumed a larger crossbar and unit.
      - Area
    * - Standard cells at first synthesis
      - 3,513 um²
-   * - Allowance for scan, clock tree and repair, 34%
-     - 1,194 um²
+   * - Allowance for scan, clock tree and repair, 30%
+     - 1,054 um²
    * - Register macros, 8 x 8.36 x 33.6 um
      - 2,247 um²
    * - Table macro, 16.72 x 42.0 um
      - 702 um²
    * - Total
-     - 7,656 um²
+     - 7,516 um²
    * - Core area at 62%
-     - 12,348 um² (111.1 x 111.2 um)
+     - 12,123 um² (110.1 um square)
 
-The macro row sets the width at the same figure (see below), so the slice
-comes out square. Sizing at 62% from the synthesized area alone would end
+The macro row needs 111.1 um (see below), a little more, so the core is
+111.1 x 111.2 um and the estimate comes to 61% on it. That leaves room for
+an allowance of up to 34% at 62%. Sizing at 62% from the synthesized area alone would end
 near 73% once scan, the tree and repair are added, which is why the core
 carries the allowance. It is corrected after the first routed run.
 
@@ -656,7 +659,7 @@ M7.
 The south pins face the slices, 938 under each, at the same pitch as the
 slice's own south edge. The issue pins sit at the middle of the north edge
 beside the pending table, and the writeback data pins above their slices.
-The top's first synthesis gave 9,857 cells of its own (1,518 um²) against
+The top's first synthesis gave 9,857 cells of its own (1,508 um²) against
 the estimate of 25,000, far less than its 38,900 um² outside the slices, so
 its outline is set by the slice row and the pins. The south pins take
 8 x 90 = 720 um of the 905 um under the slices.
