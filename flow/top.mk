@@ -8,25 +8,30 @@ TOP_RTL ?= rtl/opc_pkg.sv $(filter-out rtl/opc_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/opc_top_func.sdc
 TOP_SDC_FILES := $(wildcard constraints/opc_top_*.sdc) constraints/opc_derate.sdc
 
-# The slice as the top sees it: its placed abstract and timing views
+# The slice as the top sees it: its abstract and timing views
 TOP_SLICE_LEF ?= $(BUILD)/opc_slice/opc_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/opc_slice/opc_slice_ss.lib
+TOP_SLICE_LIB_FF ?= $(BUILD)/opc_slice/opc_slice_ff.lib
 
 # The top keeps the TAP's asynchronously cleared flops, the reset
 # synchronizers and the falling-edge TDO flop, which stay out of the chains.
 TOP_DONT_USE := $(filter-out DFFASRHQN* DFFL*,$(DONT_USE))
 
 export TOP_OUT := $(TOP)
-export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_DONT_USE PYTHON
+export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_LIB_FF TOP_DONT_USE PYTHON
 
-.PHONY: top top-synth top-floorplan top-power top-scan top-place
+.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-final
 
-top: top-place
+top: top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-power: $(TOP)/3_power.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/5_1_cts.odb
+top-grt: $(TOP)/5_2_grt.odb
+top-route: $(TOP)/5_3_route.odb
+top-final: $(TOP)/6_final.odb
 
 # Synthesis
 $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) tools/synth.tcl FORCE
@@ -79,6 +84,39 @@ $(TOP)/5_place.odb: $(TOP)/place.sum
 	$(call layout,flow/top/place.tcl,$(TOP)/5_place.log)
 
 $(TOP)/place.def: $(TOP)/5_place.odb
+
+# Clock tree, then setup and hold repair at both corners and in each mode
+TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl
+
+$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+	flow/top/cts.tcl $(TOP_REPAIR) FORCE
+	$(content_sum)
+
+$(TOP)/5_1_cts.odb: $(TOP)/cts.sum
+	$(call layout,flow/top/cts.tcl,$(TOP)/5_1_cts.log)
+
+# Global route, repaired on its wires
+$(TOP)/grt.sum: $(TOP)/5_1_cts.odb $(TOP_CONFIG) flow/top/global_route.tcl $(TOP_REPAIR) FORCE
+	$(content_sum)
+
+$(TOP)/5_2_grt.odb: $(TOP)/grt.sum
+	$(call layout,flow/top/global_route.tcl,$(TOP)/5_2_grt.log)
+
+# Fill and detailed route
+$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) flow/top/route.tcl FORCE
+	$(content_sum)
+
+$(TOP)/5_3_route.odb: $(TOP)/route.sum
+	$(call layout,flow/top/route.tcl,$(TOP)/5_3_route.log)
+
+# Final database, netlist and timing on extracted wires
+$(TOP)/final.sum: $(TOP)/5_3_route.odb $(TOP_CONFIG) flow/top/finish.tcl flow/top/report.tcl FORCE
+	$(content_sum)
+
+$(TOP)/6_final.odb: $(TOP)/final.sum
+	$(call layout,flow/top/finish.tcl,$(TOP)/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # Each sign-off mode timed on the placed top
 TOP_MODES := func shift capture bist tap

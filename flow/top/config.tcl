@@ -13,6 +13,7 @@ set east_end_width 2.0
 set slice_gap 4.0
 set slice_halo 2.0
 set west_end_cells u_ctrl.*
+set sequential_masters {^(DFF|SDF|DHL|DLL|ICG)}
 set tap_distance 25
 
 # Pins
@@ -21,9 +22,16 @@ set pin_layer_west M4
 set pin_pitch 0.096
 set north_middle_width 120.0
 
-# Routing
+# Routing. Clock nets keep off M2 and M3, which the cells' pins crowd.
 set min_signal_layer M2
+set min_clock_layer M4
 set max_routing_layer M7
+set route_adjustment 0.25
+
+# Fill: decap where it fits, plain fill in the narrow gaps, in both flavours
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Power grid
 set rail_width 0.018
@@ -52,3 +60,15 @@ set scan_balance_pct 2
 # Placement
 set place_density 0.45
 set scan_enable_fanout 24
+
+# Clock tree, in ps. Estimates take clock wires at M5's resistance, which
+# the tree is routed on, rather than the platform's mean of all layers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_max_skew 40
+
+# Repair after the tree, in ps
+set setup_margin 15
+set hold_margin 8

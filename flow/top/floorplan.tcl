@@ -82,23 +82,51 @@ foreach name $slice_order {
   incr index
 }
 
-# West end: the control block (AHB-Lite slave, TAP, BIST controller and
-# table access) is fenced in beside its bus and JTAG pins. Other cells may
-# still use the room left over.
-set fence_x1 [expr {$row_x - $slice_halo}]
-set region [odb::dbRegion_create $block west_end]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
-  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
-set group [odb::dbGroup_create $region west_end]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[string match $west_end_cells [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
+# Fences. Only registers keep their module's name in the flat netlist, so
+# a fence takes the named registers and then the gates that feed them,
+# traced back to other registers, ports and slices. Left free, the control
+# block's gates went east of the west end, and twice as many nets had to
+# leave it as its strips can carry.
+proc fence {block name box patterns sequential} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
   }
+  set pending [$group getInsts]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$source getGroup] ne "NULL" || [$master isBlock]
+            || [regexp $sequential [$master getName]]} {
+          continue
+        }
+        $group addInst $source
+        lappend pending $source
+      }
+    }
+  }
+  puts "Fenced [llength [$group getInsts]] cells into $name"
 }
-puts "Fenced $fenced cells into the west end"
+
+# West end: the control block (AHB-Lite slave, TAP, BIST controller and
+# table access) beside its bus and JTAG pins
+set fence_x1 [expr {$row_x - $slice_halo}]
+fence $block west_end [list $core_x0 $core_y0 $fence_x1 $core_y1] $west_end_cells $sequential_masters
 
 # Pins. Each port is traced through at most two cells to the slice pins that
 # it meets, so that it can face them across the strip.

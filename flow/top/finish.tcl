@@ -1,0 +1,24 @@
+# Top final database, with the router's check and timing on extracted wires
+
+source $::env(TOP_CONFIG)
+set out $::env(TOP_OUT)
+
+source flow/top/corners.tcl
+read_db $out/5_3_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+
+check_placement -verbose
+detailed_route -check_only -output_drc $out/6_final_drc.rpt
+
+# The database and its DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+set report $out/6_final.rpt
+source flow/top/report.tcl

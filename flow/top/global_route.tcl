@@ -1,0 +1,32 @@
+# Top global route, with repair on its wires, judged for overflow and timing before detailed routing
+
+source $::env(TOP_CONFIG)
+set out $::env(TOP_OUT)
+
+source flow/top/corners.tcl
+read_db $out/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer $route_adjustment
+
+global_route -congestion_report_file $out/5_2_grt_congestion.rpt -verbose
+
+# Repair on the routes. New cells are routed at the end of the session.
+estimate_parasitics -global_routing
+global_route -start_incremental
+source flow/top/repair.tcl
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report $out/5_2_grt.rpt
+source flow/top/report.tcl
+
+write_db $out/5_2_grt.odb
+write_def $out/5_2_grt.def
