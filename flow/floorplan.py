@@ -3,16 +3,39 @@
 
 import argparse
 import csv
+import math
 import sys
 
 from settings import read_settings
 
 TRACK_Y = 0.048
 GRID = 0.001
+# Common step of the M3 and M5 tracks, which reach the macro pins on M4, and
+# the offset from it at which each macro and orientation had clean pin
+# access in routing. At some other offsets the router's vias on the pins
+# broke the M4 spacing rules against the macro's own supply stripes, on
+# every pin of the macro.
+TRACK_X = 0.144
+TRACK_PHASE = {
+    ("fakeregfile_128x64", "MY"): 0.072,
+    ("fakeregfile_128x64", "R0"): 0.136,
+    ("fakeram_256x64", "R0"): 0.110,
+}
 
 
 def snap_down(value, step):
     return round(int(value / step + 1e-9) * step, 3)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 3)
+
+
+def on_track(value, master, orient, up):
+    """Round a macro's x to its track phase, up or down."""
+    phase = TRACK_PHASE[(master, orient)]
+    snap = snap_up if up else snap_down
+    return round(snap(value - phase, TRACK_X) + phase, 3)
 
 
 def read_macros(path):
@@ -61,24 +84,40 @@ def place(macros, config, core):
         sys.exit(f"floorplan: macro row is {sum(group_widths):.2f} um, core {x1 - x0:.2f} um")
 
     # Groups sit flush with the west and east edges and share what is left
-    # between them, where the control pins come in.
+    # between them, where the control pins come in. Every macro stands on
+    # the track step, so the last group is laid from the east edge inwards
+    # and the others from the west, each macro rounded away from its
+    # neighbour.
     gap = spare / (len(groups) - 1) if len(groups) > 1 else 0.0
     row_y = snap_down(y1 - height, TRACK_Y)
     placed = []
     x = x0
     for index, group in enumerate(groups):
-        for pair in range(0, len(group), 2):
-            west, east = group[pair], group[pair + 1]
+        pairs = [(group[pair], group[pair + 1]) for pair in range(0, len(group), 2)]
+        if index == len(groups) - 1 and index > 0:
+            right = x1
+            for west, east in reversed(pairs):
+                east_x = on_track(right - width, east["master"], "R0", False)
+                west_x = on_track(east_x - channel - width, west["master"], "MY", False)
+                placed.append((west, west_x, row_y, "MY", index))
+                placed.append((east, east_x, row_y, "R0", index))
+                right = west_x
+            continue
+        for west, east in pairs:
             # The west macro is mirrored so that both pin edges face the channel.
-            placed.append((west, round(x, 3), row_y, "MY", index))
-            placed.append((east, round(x + width + channel, 3), row_y, "R0", index))
-            x += pair_width
+            west_x = on_track(x, west["master"], "MY", True)
+            east_x = on_track(west_x + width + channel, east["master"], "R0", True)
+            placed.append((west, west_x, row_y, "MY", index))
+            placed.append((east, east_x, row_y, "R0", index))
+            x = east_x + width
         x += gap
 
-    # The table stands on the east edge under the row, pins facing west.
+    # The table stands on the east edge under the row, pins facing west. A
+    # gap above it lets the wires from the lowest pins of the macro west of
+    # it spread out before they turn south past the table's corner.
     table = tables[0]
-    table_x = round(x1 - float(table["width"]), 3)
-    table_y = snap_down(row_y - float(table["height"]), TRACK_Y)
+    table_x = on_track(x1 - float(table["width"]), table["master"], "R0", False)
+    table_y = snap_down(row_y - float(table["height"]) - config["table_gap"], TRACK_Y)
     placed.append((table, table_x, table_y, "R0", -1))
     return placed
 

@@ -9,8 +9,9 @@ set site asap7sc7p5t
 set core_width 111.078
 set core_height 111.240
 set core_margin 1.080
-set macro_channel 11.000
+set macro_channel 10.700
 set macro_halo 1.000
+set table_gap 8.000
 set max_plain_channel 12.000
 set target_utilization 62
 # Placed utilization must leave room for the tree and repair, yet not fall
@@ -27,6 +28,8 @@ set pin_pitch 0.096
 set min_routing_layer M1
 set max_routing_layer M6
 set min_signal_layer M2
+# Capacity kept back on every signal layer in global routing
+set routing_adjustment 0.25
 
 # Power grid
 set rail_width 0.018
@@ -51,3 +54,25 @@ set scan_balance_pct 2
 set place_density 0.68
 set max_fanout 24
 set output_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree. The macros' clock pins are taken off their gates while the
+# tree is built, and their gates become leaves of the register tree.
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_max_slew 45
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_gate ICGx4_ASAP7_75t_R
+
+# Repair after the tree, in ps. Hold keeps a margin for the few picoseconds
+# that flat timing at the top reads worse than the block alone.
+set setup_margin 10
+set hold_margin 6
+
+# Finish
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set netlist_physical_cells {TAPCELL_* FILLER* DECAP*}
