@@ -1,4 +1,5 @@
-# Lane slice: synthesis, floorplan, power grid, scan, placement and views
+# Lane slice: synthesis, floorplan, power grid, scan, placement, clock tree,
+# routing, GDS and views
 
 SLICE := $(BUILD)/opc_slice
 SLICE_CONFIG := flow/slice/config.tcl
@@ -19,6 +20,7 @@ SLICE_RTL ?= \
 	rtl/opc_sfu.sv \
 	rtl/opc_slice.sv
 SLICE_SDC ?= constraints/opc_slice_func.sdc
+SLICE_MODES := func shift capture bist
 SLICE_SDC_FILES := $(SLICE_SDC) constraints/opc_slice_common.sdc constraints/opc_slice_ports.sdc \
 	constraints/opc_derate.sdc
 
@@ -26,17 +28,27 @@ export SLICE_OUT := $(SLICE)
 export SLICE_CONFIG
 export SLICE_SDC
 
-.PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-views \
-	slice-timing slice-check opc_slice-check slice-check-bad
+.PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-cts \
+	slice-global-route slice-route slice-final slice-gds slice-views slice-timing slice-route-timing \
+	slice-check opc_slice-check slice-check-bad
 
-slice: slice-views slice-timing slice-check
+slice: slice-views slice-timing slice-route-timing slice-check
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-power: $(SLICE)/3_power.odb
 slice-scan: $(SLICE)/4_scan.odb
 slice-place: $(SLICE)/5_place.odb
-slice-views: $(SLICE)/opc_slice.lef $(SLICE)/opc_slice_ss.lib $(SLICE)/opc_slice_tt.lib \
-	$(SLICE)/opc_slice_ff.lib
+slice-cts: $(SLICE)/6_1_cts.odb
+slice-global-route: $(SLICE)/6_2_global_route.odb
+slice-route: $(SLICE)/6_3_route.odb
+slice-final: $(SLICE)/6_final.odb
+slice-gds: $(SLICE)/opc_slice.gds
+
+SLICE_CORNERS := ss tt ff
+SLICE_VIEWS := $(SLICE)/opc_slice.gds $(SLICE)/opc_slice.lef $(SLICE)/opc_slice.v \
+	$(foreach corner,$(SLICE_CORNERS),$(SLICE)/opc_slice_$(corner).lib $(SLICE)/opc_slice_$(corner).spef) \
+	$(foreach mode,$(SLICE_MODES),$(SLICE)/opc_slice_$(mode).sdc)
+slice-views: $(SLICE_VIEWS)
 
 # Synthesis
 $(SLICE)/synth.sum: $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl Makefile FORCE
@@ -93,13 +105,54 @@ $(SLICE)/5_place.odb: $(SLICE)/place.sum
 $(SLICE)/place.def: $(SLICE)/5_place.odb
 
 # Each sign-off mode timed on the placed slice
-SLICE_MODES := func shift capture bist
-
 slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE)/5_place_$(mode).rpt)
 
 $(SLICE)/5_place_%.rpt: $(SLICE)/5_place.odb constraints/opc_slice_%.sdc $(SLICE_SDC_FILES) \
 	flow/slice/timing.tcl
 	SLICE_MODE=$* $(call layout,flow/slice/timing.tcl,$(SLICE)/timing_$*.log)
+
+# Clock tree with setup and hold repair at both corners
+$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/cts.tcl FORCE
+	$(content_sum)
+
+$(SLICE)/6_1_cts.odb: $(SLICE)/cts.sum
+	$(call layout,flow/slice/cts.tcl,$(SLICE)/6_1_cts.log)
+
+# Global route with repair on its estimates. Overflow and slack are judged
+# here: the router stops on a route that overflows, so detailed routing
+# starts only from one without.
+$(SLICE)/global_route.sum: $(SLICE)/6_1_cts.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/global_route.tcl \
+	FORCE
+	$(content_sum)
+
+$(SLICE)/6_2_global_route.odb: $(SLICE)/global_route.sum
+	$(call layout,flow/slice/global_route.tcl,$(SLICE)/6_2_global_route.log)
+
+# Detailed route, which must end without violations
+$(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) flow/slice/route.tcl FORCE
+	$(content_sum)
+
+$(SLICE)/6_3_route.odb: $(SLICE)/route.sum
+	$(call layout,flow/slice/route.tcl,$(SLICE)/6_3_route.log)
+
+# Fill, the final database and its netlist
+$(SLICE)/final.sum: $(SLICE)/6_3_route.odb $(SLICE_CONFIG) flow/slice/finish.tcl FORCE
+	$(content_sum)
+
+$(SLICE)/6_final.odb: $(SLICE)/final.sum
+	$(call layout,flow/slice/finish.tcl,$(SLICE)/6_final.log)
+
+$(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
+	@test -f $@
+
+# GDS: the routed DEF streamed with the platform's layer map, merged with the
+# cells' GDS. The macros have no layout and stay empty cells.
+SLICE_GDS_LIBS := $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/opc_slice.gds: $(SLICE)/6_final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(SLICE_GDS_LIBS) --allow-empty 'fake.*' \
+		--out $@ > $(SLICE)/gds.log 2>&1 || { tail -n 20 $(SLICE)/gds.log; exit 1; }
 
 # Views for the top, one corner a session. The views' constraints leave out
 # the input drivers, because a timing model would count them into every arc.
@@ -107,12 +160,32 @@ $(SLICE)/views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE)/opc_slice.lef: $(SLICE)/5_place.odb flow/slice/abstract.tcl $(SLICE_CONFIG)
+$(SLICE)/opc_slice.lef: $(SLICE)/6_final.odb flow/slice/abstract.tcl $(SLICE_CONFIG)
 	$(call layout,flow/slice/abstract.tcl,$(SLICE)/abstract.log)
 
-$(SLICE)/opc_slice_%.lib: $(SLICE)/5_place.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl \
+$(SLICE)/opc_slice.v: $(SLICE)/6_final.v
+	cp $< $@
+
+$(SLICE)/opc_slice_%.spef: $(SLICE)/opc_slice_%.lib
+	@test -f $@
+
+$(SLICE)/opc_slice_%.lib: $(SLICE)/6_final.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl \
 	$(SLICE_CONFIG)
 	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
+
+# Each sign-off mode timed on the routed slice with extracted parasitics, at
+# the slow and fast corners, a session each. The slow session also writes the
+# mode's constraints as the integrator reads them, with the tree's arrivals.
+slice-route-timing: $(foreach mode,$(SLICE_MODES),$(foreach corner,ss ff,$(SLICE)/6_final_$(mode)_$(corner).rpt))
+
+$(SLICE)/opc_slice_%.sdc: $(SLICE)/6_final_%_ss.rpt
+	@test -f $@
+
+$(SLICE)/6_final_%.rpt: $(SLICE)/6_final.odb $(SLICE_SDC_FILES) constraints/opc_slice_func.sdc \
+	constraints/opc_slice_shift.sdc constraints/opc_slice_capture.sdc constraints/opc_slice_bist.sdc \
+	flow/slice/route_timing.tcl
+	SLICE_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+		$(call layout,flow/slice/route_timing.tcl,$(SLICE)/route_timing_$*.log)
 
 # Floorplan and scan targets on the placed slice
 slice-check opc_slice-check: $(SLICE)/place.def flow/check_floorplan.py

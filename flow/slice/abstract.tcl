@@ -1,4 +1,4 @@
-# Slice abstract for the top: outline, pins and blockages from the placed slice
+# Slice abstract for the top: outline, pins and blockages from the routed slice
 
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
@@ -7,6 +7,6 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_db $out/5_place.odb
+read_db $out/6_final.odb
 
 write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -1,5 +1,5 @@
-# Slice timing view at one corner, written in a session of its own so that
-# no other corner's delays leak into it
+# Slice timing view and parasitics at one corner, written in a session of its
+# own so that no other corner's delays leak into the view
 
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
@@ -13,9 +13,16 @@ set libraries [dict create ss LIBS_SS tt LIBS_TT ff LIBS_FF]
 foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $out/5_place.odb
+read_db $out/6_final.odb
+set ::clock_tree_built 1
 read_sdc $out/views.sdc
-source $::env(KIT_RC)
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+# The kit has one set of extraction rules, so the corners' parasitics differ
+# only in the cells that drive them. They are read back after the
+# constraints, whose loads would otherwise be timed wrongly.
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

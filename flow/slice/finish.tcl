@@ -1,0 +1,21 @@
+# Slice finish: fill, final database, netlist and parasitics
+
+source $::env(SLICE_CONFIG)
+set out $::env(SLICE_OUT)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_db $out/6_3_route.odb
+
+# Every row is filled, with decap where it fits.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells $netlist_physical_cells $out/6_final.v
