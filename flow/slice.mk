@@ -42,10 +42,10 @@ slice-cts: $(SLICE)/6_1_cts.odb
 slice-global-route: $(SLICE)/6_2_global_route.odb
 slice-route: $(SLICE)/6_3_route.odb
 slice-final: $(SLICE)/6_final.odb
-slice-gds: $(SLICE)/opc_slice.gds
+slice-gds: $(SLICE)/final.gds
 
 SLICE_CORNERS := ss tt ff
-SLICE_VIEWS := $(SLICE)/opc_slice.gds $(SLICE)/opc_slice.lef $(SLICE)/opc_slice.v \
+SLICE_VIEWS := $(SLICE)/final.gds $(SLICE)/opc_slice.lef $(SLICE)/opc_slice.v \
 	$(foreach corner,$(SLICE_CORNERS),$(SLICE)/opc_slice_$(corner).lib $(SLICE)/opc_slice_$(corner).spef) \
 	$(foreach mode,$(SLICE_MODES),$(SLICE)/opc_slice_$(mode).sdc)
 slice-views: $(SLICE_VIEWS)
@@ -149,7 +149,7 @@ $(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
 # cells' GDS. The macros have no layout and stay empty cells.
 SLICE_GDS_LIBS := $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE)/opc_slice.gds: $(SLICE)/6_final.def flow/gds_merge.py
+$(SLICE)/final.gds: $(SLICE)/6_final.def flow/gds_merge.py
 	$(PYTHON) flow/gds_merge.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(SLICE_GDS_LIBS) --allow-empty 'fake.*' \
 		--out $@ > $(SLICE)/gds.log 2>&1 || { tail -n 20 $(SLICE)/gds.log; exit 1; }

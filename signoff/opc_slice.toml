@@ -8,6 +8,13 @@ synth = "build/opc_slice/1_synth.v"
 def = "build/opc_slice/6_final.def"
 gds = "build/opc_slice/final.gds"
 
+# Power at the workload's heavier sustained phase, FP64 operands every second
+# cycle, measured on the routed slice in its place in the top's bench.
+[power]
+workload = "test=workload"
+from_ns = "fp64_start_ns"
+to_ns = "fp64_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/opc_slice_func.sdc"]
