@@ -555,9 +555,9 @@ details.
    * - Core area at 62%
      - 12,123 um² (110.1 um square)
 
-The macro row needs 111.1 um (see below), a little more, so the core is
-111.1 x 111.2 um and the estimate comes to 61% on it. That leaves room for
-an allowance of up to 34% at 62%. Sizing at 62% from the synthesized area alone would end
+The macro row needs nearly 111.1 um (see below), a little more, so the core
+is 111.1 um wide and the estimate comes to 61% on a square core. That leaves
+room for an allowance of up to 34% at 62%. Sizing at 62% from the synthesized area alone would end
 near 73% once scan, the tree and repair are added, which is why the core
 carries the allowance. It is corrected after the first routed run.
 
@@ -575,20 +575,24 @@ Each pair channel holds the read-data registers, the BIST multiplexers and
 the hold buffers that the macros' 50 ps hold time needs. Its width comes
 from the nets that leave it vertically, on M3 (36 nm pitch) and M5 (48 nm
 pitch). A pair sends 128 read-data bits south and takes 128 write-data bits
-and about 40 address and control nets, about 300 nets in all. An 11 um
-channel has 305 M3 and 229 M5 tracks. We count half of M3 as taken by the
-cells' own wiring and a tenth of M5 by straps, which leaves about 360
-tracks, or 83% use. Its cells (128 read-data flops, about 280 multiplexers
-and 560 hold buffers) need about 125 um², a third of its 370 um². Neighbouring
-pairs stand back to back on their pinless edges, so the row is
-4 x (8.36 + 11 + 8.36) = 110.9 um wide, with a 0.3 um gap between the west
-and east halves. That fixes the core width at 111.1 um. The only channel
-without cells is that gap, far under the 12 um limit for plain channels.
+and about 40 address and control nets, about 300 nets in all. A channel of
+about 11 um (10.7 um, then rounded onto the pins' track phase) has 297 M3 and
+223 M5 tracks. We count half of M3 as taken by the cells' own wiring and a
+tenth of M5 by straps, which leaves about 350 tracks, or 86% use. Its cells
+(128 read-data flops, about 280 multiplexers and 560 hold buffers) need about
+125 um², a third of its 360 um². Every macro's x position is rounded onto the
+144 nm step of the M3 and M5 tracks, at the phase at which the router reaches
+its M4 pins cleanly. Neighbouring pairs stand back to back on their pinless
+edges, so the row is about 4 x (8.36 + 10.7 + 8.36) = 109.7 um wide plus the
+rounding, and the widest gap, 1.1 um between the west and east halves, is
+far under the 12 um limit for plain channels. The row fits the 111.1 um core
+width.
 
 The 16.72 um table macro does not fit in the row. Beside four register
 macros it would leave 5.84 um for three pin channels of about 420 pins each.
-It stands on the east edge directly below the row instead, with its pins
-facing west into the special-function unit. The crossbar and collectors fill the middle,
+It stands on the east edge below the row instead, with its pins facing west
+into the special-function unit. An 8 um gap between its top and the row
+leaves the router room to reach the pins of the east pair above it. The crossbar and collectors fill the middle,
 and the operand output registers form a band along the south edge. Test
 pins are on the west edge.
 
