@@ -4,7 +4,6 @@
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_SECONDS ?= 1800
-CHECK_LEVELS := opc_slice opc_top
 
 include tools/sim.mk
 
@@ -12,13 +11,21 @@ latest_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def) $(BUILD)/$(1)/pla
 SLICE_DEF := $(call latest_def,opc_slice)
 TOP_DEF := $(call latest_def,opc_top)
 
+# A routed level brings its own netlist and extracted parasitics, one file a
+# corner (ss, ff, tt); a placed one gets a netlist written here and
+# parasitics estimated from its placement.
+routed = $(wildcard $(BUILD)/$(1)/6_final.def)
+level_spef = $(strip $(if $(call routed,$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(1)_$(2).spef \
+	$(BUILD)/$(1)/6_final_$(2).spef $(BUILD)/$(1)/6_final.spef) $(BUILD)/$(1)/$(1)_$(2).spef), \
+	$(CHECKS)/$(1)/estimated.spef))
+
 # Every flavour's cells, so that a layout with SLVT still reads
 CHECK_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SLICE_LEF := $(SLICE)/opc_slice.lef
 CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
-# Checks on each level, run one by one by own-checks
+# Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-netlist flat-timing \
 	slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
 	shift-power-opc_slice shift-power-opc_top
@@ -31,7 +38,7 @@ OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad slvt-bad chains-bad u
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -40,24 +47,32 @@ own-checks:
 own-checks-bad:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS_BAD); do \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Netlists written from the layouts, and cell models from Liberty
+# Netlists of the layouts, and cell models from Liberty. The layouts are
+# read as they stand and never rebuilt from here, so a placed level's
+# netlist is written again only when its layout is newer.
 $(CHECKS)/opc_slice/netlist.v $(CHECKS)/opc_top/netlist.v: THREADS = $(CHECK_THREADS)
 
-$(CHECKS)/opc_slice/netlist.v: $(SLICE_DEF) tests/checks/write_netlist.tcl
+$(CHECKS)/opc_slice/netlist.v: tests/checks/write_netlist.tcl FORCE
 	@mkdir -p $(@D)
-	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
-		$(call layout,tests/checks/write_netlist.tcl,$(@D)/netlist.log)
+	@if [ -n "$(call routed,opc_slice)" ]; then cmp -s $(SLICE)/6_final.v $@ || cp $(SLICE)/6_final.v $@; \
+	elif [ ! -f $@ ] || [ ! $(SLICE_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
+		NETLIST_DEF=$(SLICE_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
+		NETLIST_LIBS="$(LIBS_SS) $(MACRO_LIBS)" NETLIST_SPEF=$(@D)/estimated.spef \
+		$(call layout,$<,$(@D)/netlist.log); fi
 
-$(CHECKS)/opc_top/netlist.v: $(TOP_DEF) $(CHECK_SLICE_LEF) tests/checks/write_netlist.tcl
+$(CHECKS)/opc_top/netlist.v: tests/checks/write_netlist.tcl FORCE
 	@mkdir -p $(@D)
-	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
-		$(call layout,tests/checks/write_netlist.tcl,$(@D)/netlist.log)
+	@if [ -n "$(call routed,opc_top)" ]; then cmp -s $(TOP)/6_final.v $@ || cp $(TOP)/6_final.v $@; \
+	elif [ ! -f $@ ] || [ ! $(TOP_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
+		NETLIST_DEF=$(TOP_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
+		NETLIST_LIBS="$(LIBS_SS) $(TOP_SLICE_LIB)" NETLIST_SPEF=$(@D)/estimated.spef \
+		$(call layout,$<,$(@D)/netlist.log); fi
 
 $(CHECKS)/cells/cells.v: tests/checks/cell_models.py
 	@mkdir -p $(@D)
@@ -152,3 +167,169 @@ utilization-bad:
 	@grep -q 'utilization 27.92% .*: MISS' $(CHECKS)/utilization_bad.log
 	@grep -q 'channel 19.72 um plain between east_macro and west_macro .*: MISS' $(CHECKS)/utilization_bad.log
 	@echo "utilization check refuses the bad case:"; grep MISS $(CHECKS)/utilization_bad.log
+
+# 1. Scan flush through every chain of each level's netlist. At the top the
+# slices' netlists sit inside, so their chains run through the top's ports.
+SCAN_FLUSH := $(CHECKS)/scan_flush
+SCAN_FLUSH_MODELS := tb/opc_fault_pkg.sv $(CHECKS)/cells/cells.v models/fakeregfile_128x64.sv \
+	models/fakeram_256x64.sv
+
+scan-flush: scan-flush-opc_slice scan-flush-opc_top
+
+scan-flush-opc_slice: $(CHECKS)/opc_slice/netlist.v $(CHECKS)/cells/cells.v
+	@mkdir -p $(SCAN_FLUSH)
+	@$(PYTHON) tests/checks/scan_flush_bench.py --module opc_slice --chains $(SLICE)/scan_chains.tsv \
+		--clocks clk --vcd $(SCAN_FLUSH)/opc_slice.vcd --out $(SCAN_FLUSH)/opc_slice_tb.sv
+	@printf '%s\n' $(SCAN_FLUSH_MODELS) $(CHECKS)/opc_slice/netlist.v $(SCAN_FLUSH)/opc_slice_tb.sv \
+		> $(SCAN_FLUSH)/opc_slice.f
+	@$(call four_state_run,$(SCAN_FLUSH)/opc_slice.f,scan_flush_tb,$(SCAN_FLUSH)/opc_slice.log,$(CHECK_SECONDS)); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(SCAN_FLUSH)/opc_slice.log --status $$? --prefix SCAN \
+		--name "scan flush opc_slice ($(notdir $(SLICE_DEF)))"
+
+scan-flush-opc_top: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v $(CHECKS)/cells/cells.v
+	@mkdir -p $(SCAN_FLUSH)
+	@$(PYTHON) tests/checks/scan_flush_bench.py --module opc_top --chains $(TOP)/scan_chains.tsv \
+		--block-chains $(SLICE)/scan_chains.tsv --blocks 8 --clocks clk hclk \
+		--vcd $(SCAN_FLUSH)/opc_top.vcd --out $(SCAN_FLUSH)/opc_top_tb.sv
+	@printf '%s\n' $(SCAN_FLUSH_MODELS) $(CHECKS)/opc_slice/netlist.v $(CHECKS)/opc_top/netlist.v \
+		$(SCAN_FLUSH)/opc_top_tb.sv > $(SCAN_FLUSH)/opc_top.f
+	@$(call four_state_run,$(SCAN_FLUSH)/opc_top.f,scan_flush_tb,$(SCAN_FLUSH)/opc_top.log,$(CHECK_SECONDS)); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(SCAN_FLUSH)/opc_top.log --status $$? --prefix SCAN \
+		--name "scan flush opc_top ($(notdir $(TOP_DEF)) with $(notdir $(SLICE_DEF)))"
+
+# The bad case's stitching skips a flop that its chain table lists.
+scan-flush-bad: $(CHECKS)/cells/cells.v
+	@mkdir -p $(CHECKS)/scan-flush_bad
+	@$(PYTHON) tests/checks/scan_flush_bench.py --module scan_bad --chains tests/cases/scan-flush_bad/scan_chains.tsv \
+		--clocks clk --vcd $(CHECKS)/scan-flush_bad/bad.vcd --out $(CHECKS)/scan-flush_bad/tb.sv
+	@printf '%s\n' $(CHECKS)/cells/cells.v tests/cases/scan-flush_bad/scan_bad.v $(CHECKS)/scan-flush_bad/tb.sv \
+		> $(CHECKS)/scan-flush_bad/bad.f
+	@$(call four_state_run,$(CHECKS)/scan-flush_bad/bad.f,scan_flush_tb,$(CHECKS)/scan-flush_bad/bad.log,600); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(CHECKS)/scan-flush_bad/bad.log --status $$? --prefix SCAN \
+		--name "scan flush bad case" > $(CHECKS)/scan-flush_bad/verdict.log; test $$? -eq 1
+	@grep -Eq 'chain 0 length 3: [0-9]+ bits compared, [1-9][0-9]* wrong' $(CHECKS)/scan-flush_bad/verdict.log
+	@echo "scan flush check refuses the bad case: $$(grep 'chain 0' $(CHECKS)/scan-flush_bad/verdict.log)"
+
+# 3. Flat timing of the top with every slice's netlist inside, each mode at
+# the slow and fast corners, one session each
+FLAT := $(CHECKS)/flat_timing
+FLAT_MODES := func shift capture bist tap
+# Clocks are propagated once the top is routed. Before that, with routed
+# slices, each slice register takes its own tree's arrival and the top's
+# registers the slices' mean (see the session script).
+FLAT_CLOCKS := $(if $(call routed,opc_top),propagated,$(if $(call routed,opc_slice),slices,ideal))
+FLAT_CLOCKS_NOTE := $(if $(filter slices,$(FLAT_CLOCKS)),of the slices' trees with the top's at their mean,$(FLAT_CLOCKS))
+FLAT_PARASITICS := top $(if $(call routed,opc_top),extracted,estimated), \
+	slices $(if $(call routed,opc_slice),extracted,estimated), clocks $(FLAT_CLOCKS_NOTE)
+
+flat_env = FLAT_LIBS="$(if $(filter ss,$(1)),$(LIBS_SS),$(LIBS_FF)) $(MACRO_LIBS)" \
+	FLAT_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" FLAT_SLICES="$(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))" \
+	FLAT_TOP_NETLIST=$(CHECKS)/opc_top/netlist.v FLAT_SLICE_NETLIST=$(CHECKS)/opc_slice/netlist.v \
+	FLAT_TOP_SPEF=$(call level_spef,opc_top,$(1)) FLAT_SLICE_SPEF=$(call level_spef,opc_slice,$(1)) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LATENCY=$(FLAT)/slice_arrival_$(1).tcl
+
+# $(call flat_session,MODE,ss|ff,SDC)
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) $(call flat_env,$(2)) \
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
+
+flat_arrivals = $(if $(filter slices,$(FLAT_CLOCKS)),$(foreach corner,ss ff,( $(call flat_env,$(corner)) \
+	$(call layout,tests/checks/slice_latency.tcl,$(FLAT)/slice_arrival_$(corner).log) ) > /dev/null;))
+
+flat-timing flat-timing-bad: THREADS = $(CHECK_THREADS)
+
+flat-timing: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.log $(FLAT)/*.tcl
+	@$(flat_arrivals) \
+	for mode in $(FLAT_MODES); do \
+		( $(call flat_session,$${mode},ss,constraints/opc_top_$${mode}.sdc) ) > /dev/null; \
+		( $(call flat_session,$${mode},ff,constraints/opc_top_$${mode}.sdc) ) > /dev/null; \
+	done; \
+	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(FLAT_PARASITICS)" \
+		$(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode)_ss.log $(FLAT)/$(mode)_ff.log)
+
+# The bad case times the design with a core clock of 200 ps.
+flat-timing-bad: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
+	@mkdir -p $(FLAT) $(CHECKS)/flat-timing_bad
+	@$(flat_arrivals) \
+	( $(call flat_session,bad,ss,tests/cases/flat-timing_bad/opc_top_fast_clock.sdc) ) > /dev/null; \
+	mv $(FLAT)/bad_ss.log $(CHECKS)/flat-timing_bad/bad_ss.log; \
+	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(FLAT_PARASITICS)" \
+		$(CHECKS)/flat-timing_bad/bad_ss.log > $(CHECKS)/flat-timing_bad/verdict.log; test $$? -eq 1
+	@grep -Eq 'flat timing bad ss: setup -[0-9.]+ ps.*MISS' $(CHECKS)/flat-timing_bad/verdict.log
+	@echo "flat timing check refuses the bad case: $$(cat $(CHECKS)/flat-timing_bad/verdict.log)"
+
+# 7. Scan shift power against the FP64 and special-function phases of the
+# workload, both from netlist runs, at the typical corner as sign-off takes
+# power. The workload is the main bench's own run, with a bound module that
+# only dumps its phases.
+SHIFT_POWER := $(CHECKS)/shift_power
+# Bumps of the top: 50 um pitch, 25 um pads, VDD and VSS alternating
+TOP_BUMPS := 50 25 2
+
+$(SHIFT_POWER)/workload.vcd: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v $(CHECKS)/cells/cells.v FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ $(CHECKS)/opc_top/netlist.v -nt $@ ] || [ $(CHECKS)/opc_slice/netlist.v -nt $@ ] \
+		|| [ tests/checks/workload_window.sv -nt $@ ]; then \
+		printf '%s\n' $(SCAN_FLUSH_MODELS) rtl/opc_pkg.sv $(CHECKS)/opc_slice/netlist.v \
+			$(CHECKS)/opc_top/netlist.v tb/opc_tb.sv tests/checks/workload_window.sv +test=workload \
+			+dump=$@ > $(@D)/workload.f; \
+		$(call four_state_run,$(@D)/workload.f,opc_tb,$(@D)/workload.log,$(CHECK_SECONDS)) \
+			|| { tail -n 20 $(@D)/workload.log; rm -f $@; exit 1; }; \
+	fi
+
+$(SCAN_FLUSH)/%.vcd: $(CHECKS)/%/netlist.v FORCE
+	@if [ ! -f $@ ] || [ $(CHECKS)/$*/netlist.v -nt $@ ]; then $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-flush-$*; fi
+
+SLICE_POWER := "$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" "$(LIBS_TT) $(MACRO_LIBS)" $(SLICE_DEF) \
+	"$(if $(call routed,opc_slice),$(call level_spef,opc_slice,tt))"
+TOP_POWER := "$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" "$(LIBS_TT) $(SLICE)/opc_slice_tt.lib" $(TOP_DEF) \
+	"$(if $(call routed,opc_top),$(call level_spef,opc_top,tt))"
+
+# $(call power_session,LEVEL,SDC,WINDOW,LOG,VCD,SCOPE,OUT,DROP_OPTIONS,BUMPS)
+power_session = set -- $($(1)_POWER); POWER_LEFS="$$1" POWER_LIBS="$$2" POWER_DEF=$$3 POWER_SPEF="$$4" \
+	POWER_SDC=$(2) POWER_WINDOW=$(3) POWER_LOG=$(4) POWER_VCD=$(5) POWER_SCOPE=$(6) POWER_JSON=$(7).json \
+	POWER_MEMORY_JSON=$(7)_memories.json POWER_IR="$(8)" POWER_BUMPS="$(9)" POWER_VOLTS=0.7 \
+	$(call layout,tests/checks/power.tcl,$(7).log)
+
+shift-power: shift-power-opc_slice shift-power-opc_top
+shift-power-opc_slice shift-power-opc_top: THREADS = $(CHECK_THREADS)
+
+shift-power-opc_slice: $(SCAN_FLUSH)/opc_slice.vcd $(SHIFT_POWER)/workload.vcd
+	@mkdir -p $(SHIFT_POWER)/opc_slice
+	@rm -f $(SHIFT_POWER)/opc_slice/*.json
+	@( $(call power_session,SLICE,constraints/opc_slice_shift.sdc,shift,$(SCAN_FLUSH)/opc_slice.log, \
+		$(SCAN_FLUSH)/opc_slice.vcd,scan_flush_tb/dut,$(SHIFT_POWER)/opc_slice/shift,-source_type STRAPS,) ) > /dev/null; \
+	for window in fp64 sfu; do \
+		( $(call power_session,SLICE,constraints/opc_slice_func.sdc,$${window},$(SHIFT_POWER)/workload.log, \
+			$(SHIFT_POWER)/workload.vcd,opc_tb/dut/u_slice_0,$(SHIFT_POWER)/opc_slice/$${window},,) ) > /dev/null; \
+	done; \
+	$(PYTHON) tests/checks/shift_power.py --level opc_slice --def $(SLICE_DEF) \
+		--limits signoff/opc_slice.limits.toml --work $(SHIFT_POWER)/opc_slice \
+		--signoff-report $(BUILD)/signoff/opc_slice/report.json
+
+shift-power-opc_top: $(SCAN_FLUSH)/opc_top.vcd $(SHIFT_POWER)/workload.vcd
+	@mkdir -p $(SHIFT_POWER)/opc_top
+	@rm -f $(SHIFT_POWER)/opc_top/*.json
+	@( $(call power_session,TOP,constraints/opc_top_shift.sdc,shift,$(SCAN_FLUSH)/opc_top.log, \
+		$(SCAN_FLUSH)/opc_top.vcd,scan_flush_tb/dut,$(SHIFT_POWER)/opc_top/shift,-source_type BUMPS,$(TOP_BUMPS)) ) \
+		> /dev/null; \
+	for window in fp64 sfu; do \
+		( $(call power_session,TOP,constraints/opc_top_func.sdc,$${window},$(SHIFT_POWER)/workload.log, \
+			$(SHIFT_POWER)/workload.vcd,opc_tb/dut,$(SHIFT_POWER)/opc_top/$${window},,) ) > /dev/null; \
+	done; \
+	$(PYTHON) tests/checks/shift_power.py --level opc_top --def $(TOP_DEF) \
+		--limits signoff/opc_top.limits.toml --work $(SHIFT_POWER)/opc_top \
+		--signoff-report $(BUILD)/signoff/opc_top/report.json --note "the slices count at their own level"
+
+# The bad case's saved results have shift as the heavier, with a drop over
+# the slice's limit.
+shift-power-bad:
+	@mkdir -p $(CHECKS)/shift-power_bad
+	@$(PYTHON) tests/checks/shift_power.py --level shift_power_bad --def tests/cases/shift-power_bad/bad.def \
+		--limits signoff/opc_slice.limits.toml --work tests/cases/shift-power_bad \
+		--signoff-report $(CHECKS)/shift-power_bad/none.json > $(CHECKS)/shift-power_bad/verdict.log; \
+		test $$? -eq 1
+	@grep -q 'heavier shift by 20.00 mW: static drop at shift activity VDD 0.60%.*: MISS' \
+		$(CHECKS)/shift-power_bad/verdict.log
+	@echo "shift power check refuses the bad case:"; cat $(CHECKS)/shift-power_bad/verdict.log

@@ -6,7 +6,6 @@ import sys
 
 # Masters of fill and decoupling cells, which hold no logic
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
-TAP = re.compile(r"^TAPCELL")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 

@@ -72,8 +72,13 @@ class Netlist:
         return None
 
 
-def follow(netlist, net, here):
-    """The next chain element on a scan net, looking through buffers and inverters."""
+def follow(netlist, net):
+    """The next chain element on a scan net, looking through buffers and inverters.
+
+    Returns the element with the wire that the stitching adds on the way: a
+    net that only the chain uses counts whole, and on a net shared with
+    logic only the branch from the scan pin to the nearest other pin counts.
+    """
     hop = 0.0
     inversions = 0
     for _ in range(64):
@@ -97,8 +102,7 @@ def follow(netlist, net, here):
             raise CheckError(f"net {net} feeds two chain elements: {chain_steps[:2]}")
         if chain_steps:
             kind, owner, pin = chain_steps[0]
-            target = netlist.place(owner, pin)
-            return kind, owner, pin, hop + distance(here, target), inversions
+            return kind, owner, pin, hop + added_wire(netlist, net, (owner, pin)), inversions
         # A buffer that also feeds functional logic is not the scan path; a
         # buffer with a single chain load further on is.
         found = None
@@ -109,13 +113,27 @@ def follow(netlist, net, here):
                 break
         if found is None:
             return None
-        target = netlist.place(found, "A")
-        hop += distance(here, target)
-        here = target
+        hop += added_wire(netlist, net, (found, "A"))
         if INVERTING.match(netlist.master(found)):
             inversions += 1
         net = netlist.net_of[(found, "Y")]
     return None
+
+
+def added_wire(netlist, net, scan_pin):
+    """Wire of a net that the scan path adds: all of it, or the branch to its scan pin."""
+    members = [member for member in netlist.design.nets[net]
+               if member[0] == "PIN" or member[0] in netlist.design.components]
+    others = [member for member in members if member != scan_pin]
+    driver = netlist.driver.get(net)
+    if len(others) <= 1 and (driver is None or others == [driver]):
+        if net in netlist.design.wire_length:
+            return netlist.design.wire_length[net]
+        points = [netlist.place(*member) for member in members]
+        return max(p[0] for p in points) - min(p[0] for p in points) + \
+            max(p[1] for p in points) - min(p[1] for p in points)
+    target = netlist.place(*scan_pin)
+    return min(distance(target, netlist.place(*member)) for member in others)
 
 
 def leads_on(netlist, net, depth=0):
@@ -187,10 +205,9 @@ def main():
         net = netlist.net_of.get(("PIN", start))
         if net is None:
             raise CheckError(f"{start} has no net")
-        here = netlist.place("PIN", start)
         elements = []
         while True:
-            step = follow(netlist, net, here)
+            step = follow(netlist, net)
             if step is None:
                 raise CheckError(f"chain {chain} breaks after {len(elements)} elements at net {net}")
             kind, owner, pin, hop, _ = step
@@ -202,7 +219,6 @@ def main():
             if kind == "block":
                 raise CheckError(f"chain {chain} enters block {owner} at {pin}")
             elements.append((kind, owner))
-            here = netlist.place(owner, "QN" if kind == "flop" else "Q")
             net = netlist.net_of.get((owner, "QN" if kind == "flop" else "Q"))
             if net is None:
                 raise CheckError(f"chain {chain} ends unconnected at {owner}")
@@ -253,9 +269,9 @@ def main():
             raise CheckError(f"no block instance {block}")
         for chain in range(args.block_chains):
             port = args.chains + index * args.block_chains + chain
-            into = follow(netlist, netlist.net_of[("PIN", f"scan_in[{port}]")], netlist.place("PIN", f"scan_in[{port}]"))
+            into = follow(netlist, netlist.net_of[("PIN", f"scan_in[{port}]")])
             out_net = netlist.net_of.get((block, f"scan_out[{chain}]"))
-            out = follow(netlist, out_net, netlist.place(block, f"scan_out[{chain}]")) if out_net else None
+            out = follow(netlist, out_net) if out_net else None
             good_in = into is not None and into[0] == "block" and into[1] == block and into[2] == f"scan_in[{chain}]"
             good_out = out is not None and out[0] == "port" and out[2] == f"scan_out[{port}]"
             if not (good_in and good_out):
@@ -273,7 +289,8 @@ def main():
     verdict = "pass" if share < STITCH_PCT else "MISS"
     ok &= share < STITCH_PCT
     print(f"{args.level} stitching {stitching:.0f} um of {total:.0f} um, {share:.2f}% "
-          f"(limit {STITCH_PCT:.0f}%, {basis}): {verdict}")
+          f"(limit {STITCH_PCT:.0f}%; scan-only nets whole, shared nets by their scan branch; "
+          f"{basis}): {verdict}")
     return ok
 
 

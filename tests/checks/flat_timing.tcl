@@ -1,0 +1,64 @@
+# Flat timing of the top with every slice's netlist inside, one mode at one
+# corner, so that no other corner's delays leak into the session
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set slices $::env(FLAT_SLICES)
+
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier opc_top
+
+# Parasitics of the top, then of each slice copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+read_sdc $::env(FLAT_SDC)
+# The macros have a typical view only, so they take twice the standard
+# derate, as the slice's own constraints give them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+# A built tree is timed as built. While only the slices are routed, the
+# top's tree is taken as balanced to the slices' mean insertion delay: that
+# mean becomes the core clock's source latency, so that port budgets count
+# from it as they do from the mean arrival, and every slice register keeps
+# the offset from it that its slice's tree gives it alone. One arrival
+# serves both checks, because ideal latencies get no pessimism removal and
+# the derate's spread would count twice on every path inside a slice.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+if {$::env(FLAT_CLOCKS) eq "slices"} {
+  set arrivals [open $::env(FLAT_LATENCY)]
+  set rows [split [string trim [read $arrivals]] \n]
+  close $arrivals
+  set sum 0.0
+  foreach row $rows {
+    set sum [expr {$sum + [lindex $row 1]}]
+  }
+  set mean [expr {$sum / [llength $rows]}]
+  set_clock_latency -source $mean [get_clocks core_clk]
+  foreach row $rows {
+    lassign $row pin late
+    foreach slice $slices {
+      set_clock_latency [expr {$late - $mean}] [get_pins $slice/$pin]
+    }
+  }
+  puts "FLAT slices' mean clock arrival [format %.1f $mean] ps, taken as the top's"
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "FLAT $mode $corner setup [format %.1f $setup] hold [format %.1f $hold]"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -fields {fanout cap slew} -digits 1
