@@ -78,7 +78,7 @@ $(CHECKS)/cells/cells.v: tests/checks/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/checks/cell_models.py --libs $(CHECK_CELL_LIBS) --out $@
 
-# 2. Four-state run from reset: no control output of the top may be unknown
+# Four-state run from reset: no control output of the top may be unknown
 XPROP_FILES := tb/opc_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeram_256x64.sv
 
 xprop: xprop-rtl xprop-netlist
@@ -113,7 +113,7 @@ xprop-bad:
 	@grep -q 'ahb_hresp unknown' $(CHECKS)/xprop_bad/verdict.log
 	@echo "xprop check refuses the bad case: $$(grep 'ahb_hresp unknown' $(CHECKS)/xprop_bad/verdict.log)"
 
-# 4. SLVT share of each level
+# SLVT share of each level
 slvt: slvt-opc_slice slvt-opc_top
 
 slvt-opc_slice:
@@ -129,7 +129,7 @@ slvt-bad:
 	@grep -q 'slvt_share 40.00% .*: MISS' $(CHECKS)/slvt_bad.log
 	@echo "slvt check refuses the bad case: $$(cat $(CHECKS)/slvt_bad.log)"
 
-# 5. Scan chains as wired: balance, lockup latches, stitching length
+# Scan chains as wired: balance, lockup latches, stitching length
 chains: chains-opc_slice chains-opc_top
 
 chains-opc_slice:
@@ -152,7 +152,7 @@ chains-bad:
 	@grep -q 'stitching .*: MISS' $(CHECKS)/chains_bad.log
 	@echo "chains check refuses the bad case:"; grep MISS $(CHECKS)/chains_bad.log
 
-# 6. Utilization and plain channels of the slice
+# Utilization and plain channels of the slice
 utilization: utilization-opc_slice
 
 utilization-opc_slice:
@@ -168,7 +168,7 @@ utilization-bad:
 	@grep -q 'channel 19.72 um plain between east_macro and west_macro .*: MISS' $(CHECKS)/utilization_bad.log
 	@echo "utilization check refuses the bad case:"; grep MISS $(CHECKS)/utilization_bad.log
 
-# 1. Scan flush through every chain of each level's netlist. At the top the
+# Scan flush through every chain of each level's netlist. At the top the
 # slices' netlists sit inside, so their chains run through the top's ports.
 SCAN_FLUSH := $(CHECKS)/scan_flush
 SCAN_FLUSH_MODELS := tb/opc_fault_pkg.sv $(CHECKS)/cells/cells.v models/fakeregfile_128x64.sv \
@@ -210,7 +210,7 @@ scan-flush-bad: $(CHECKS)/cells/cells.v
 	@grep -Eq 'chain 0 length 3: [0-9]+ bits compared, [1-9][0-9]* wrong' $(CHECKS)/scan-flush_bad/verdict.log
 	@echo "scan flush check refuses the bad case: $$(grep 'chain 0' $(CHECKS)/scan-flush_bad/verdict.log)"
 
-# 3. Flat timing of the top with every slice's netlist inside, each mode at
+# Flat timing of the top with every slice's netlist inside, each mode at
 # the slow and fast corners, one session each
 FLAT := $(CHECKS)/flat_timing
 FLAT_MODES := func shift capture bist tap
@@ -259,7 +259,7 @@ flat-timing-bad: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
 	@grep -Eq 'flat timing bad ss: setup -[0-9.]+ ps.*MISS' $(CHECKS)/flat-timing_bad/verdict.log
 	@echo "flat timing check refuses the bad case: $$(cat $(CHECKS)/flat-timing_bad/verdict.log)"
 
-# 7. Scan shift power against the FP64 and special-function phases of the
+# Scan shift power against the FP64 and special-function phases of the
 # workload, both from netlist runs, at the typical corner as sign-off takes
 # power. The workload is the main bench's own run, with a bound module that
 # only dumps its phases.
@@ -288,9 +288,10 @@ TOP_POWER := "$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" "$(LIBS_TT) $(S
 
 # $(call power_session,LEVEL,SDC,WINDOW,LOG,VCD,SCOPE,OUT,DROP_OPTIONS,BUMPS)
 power_session = set -- $($(1)_POWER); POWER_LEFS="$$1" POWER_LIBS="$$2" POWER_DEF=$$3 POWER_SPEF="$$4" \
-	POWER_SDC=$(2) POWER_WINDOW=$(3) POWER_LOG=$(4) POWER_VCD=$(5) POWER_SCOPE=$(6) POWER_JSON=$(7).json \
-	POWER_MEMORY_JSON=$(7)_memories.json POWER_IR="$(8)" POWER_BUMPS="$(9)" POWER_VOLTS=0.7 \
-	$(call layout,tests/checks/power.tcl,$(7).log)
+	POWER_SDC=$(strip $(2)) POWER_WINDOW=$(strip $(3)) POWER_LOG=$(strip $(4)) POWER_VCD=$(strip $(5)) \
+	POWER_SCOPE=$(strip $(6)) POWER_JSON=$(strip $(7)).json POWER_MEMORY_JSON=$(strip $(7))_memories.json \
+	POWER_IR="$(strip $(8))" POWER_BUMPS="$(strip $(9))" POWER_VOLTS=0.7 \
+	$(call layout,tests/checks/power.tcl,$(strip $(7)).log)
 
 shift-power: shift-power-opc_slice shift-power-opc_top
 shift-power-opc_slice shift-power-opc_top: THREADS = $(CHECK_THREADS)

@@ -261,7 +261,7 @@ module opc_xprop_tb;
       @(posedge clk);
     end
 
-    // Release in the order that leaves each domain's outputs defined alone
+    // Reset release
     trst_n = 1'b1;
     @(negedge hclk);
     hresetn = 1'b1;

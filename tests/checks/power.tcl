@@ -36,6 +36,7 @@ set begin [expr {round($begin_ns * $steps_per_ns)}]
 set end [expr {round($end_ns * $steps_per_ns)}]
 
 read_vcd -scope $::env(POWER_SCOPE) -nets -begin_time $begin -end_time $end $::env(POWER_VCD)
+report_activity_annotation
 report_power
 report_power -format json > $::env(POWER_JSON)
 puts "POWER $window [format %.1f [expr {$end_ns - $begin_ns}]] ns"

@@ -13,6 +13,8 @@ from layout_data import CheckError, Def, need_file, run
 # which holds every memory enable low
 MEMORY_MW = {"fakeregfile_128x64": (1.8, 0.1), "fakeram_256x64": (1.0, 0.1)}
 
+ANNOTATED = re.compile(r"^vcd\s+(\d+)$", re.M)
+UNANNOTATED = re.compile(r"^unannotated\s+(\d+)$", re.M)
 DROP = re.compile(r"Net\s*:\s*(\S+).*?Percentage drop\s*:\s*([0-9.eE+-]+)\s*%", re.S)
 
 
@@ -24,6 +26,18 @@ def window_power(prefix, memories, active):
         liberty = sum(item["total"] for item in json.load(handle))
     own = sum(count * MEMORY_MW[master][0 if active else 1] for master, count in memories.items())
     return 1e3 * (total - liberty) + own
+
+
+def coverage(prefix):
+    """Share of pins whose activity came from the dump."""
+    with open(need_file(prefix + ".log")) as handle:
+        text = handle.read()
+    annotated = ANNOTATED.search(text)
+    missing = UNANNOTATED.search(text)
+    if not annotated or not missing:
+        raise CheckError(f"no activity count in {prefix}.log")
+    total = int(annotated.group(1)) + int(missing.group(1))
+    return 100.0 * int(annotated.group(1)) / total
 
 
 def signoff_drop(path):
@@ -59,6 +73,8 @@ def main():
         note += f"; {args.note}"
     print(f"{args.level} power shift {shift:.2f} mW, fp64 {workload['fp64']:.2f} mW, "
           f"sfu {workload['sfu']:.2f} mW at typical ({note})")
+    shares = ", ".join(f"{name} {coverage(f'{args.work}/{name}'):.1f}%" for name in ("shift", "fp64", "sfu"))
+    print(f"{args.level} activity from the dumps on {shares} of the pins")
 
     with open(need_file(f"{args.work}/shift.log")) as handle:
         drops = {net: float(value) for net, value in DROP.findall(handle.read())}
