@@ -26,7 +26,7 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
 # Each check on each level, run one by one by own-checks, and the bad cases
-OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-netlist flat-timing \
+OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
 	slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
 	shift-power-opc_slice shift-power-opc_top
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad slvt-bad chains-bad utilization-bad \
@@ -64,7 +64,7 @@ $(CHECKS)/opc_slice/netlist.v: tests/checks/write_netlist.tcl FORCE
 	elif [ ! -f $@ ] || [ ! $(SLICE_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
 		NETLIST_DEF=$(SLICE_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
 		NETLIST_LIBS="$(LIBS_SS) $(MACRO_LIBS)" NETLIST_SPEF=$(@D)/estimated.spef \
-		$(call layout,$<,$(@D)/netlist.log); fi
+		timeout $(CHECK_SECONDS) $(call layout,$<,$(@D)/netlist.log); fi
 
 $(CHECKS)/opc_top/netlist.v: tests/checks/write_netlist.tcl FORCE
 	@mkdir -p $(@D)
@@ -72,7 +72,7 @@ $(CHECKS)/opc_top/netlist.v: tests/checks/write_netlist.tcl FORCE
 	elif [ ! -f $@ ] || [ ! $(TOP_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
 		NETLIST_DEF=$(TOP_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
 		NETLIST_LIBS="$(LIBS_SS) $(TOP_SLICE_LIB)" NETLIST_SPEF=$(@D)/estimated.spef \
-		$(call layout,$<,$(@D)/netlist.log); fi
+		timeout $(CHECK_SECONDS) $(call layout,$<,$(@D)/netlist.log); fi
 
 $(CHECKS)/cells/cells.v: tests/checks/cell_models.py
 	@mkdir -p $(@D)
@@ -81,7 +81,7 @@ $(CHECKS)/cells/cells.v: tests/checks/cell_models.py
 # Four-state run from reset: no control output of the top may be unknown
 XPROP_FILES := tb/opc_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeram_256x64.sv
 
-xprop: xprop-rtl xprop-netlist
+xprop: xprop-rtl xprop-synth xprop-netlist
 
 xprop-rtl:
 	@mkdir -p $(CHECKS)/xprop
@@ -98,6 +98,14 @@ xprop-netlist: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v $(CHECK
 	@$(call four_state_run,$(CHECKS)/xprop/netlist.f,opc_xprop_tb,$(CHECKS)/xprop/netlist.log,$(CHECK_SECONDS)); \
 	$(PYTHON) tests/checks/sim_verdict.py --log $(CHECKS)/xprop/netlist.log --status $$? --prefix XPROP \
 		--name "xprop opc_top netlist ($(notdir $(TOP_DEF)))"
+
+xprop-synth: $(CHECKS)/cells/cells.v
+	@mkdir -p $(CHECKS)/xprop
+	@printf '%s\n' $(XPROP_FILES) rtl/opc_pkg.sv $(CHECKS)/cells/cells.v $(SLICE)/1_synth.v $(TOP)/1_synth.v \
+		tests/checks/opc_xprop_tb.sv > $(CHECKS)/xprop/synth.f
+	@$(call four_state_run,$(CHECKS)/xprop/synth.f,opc_xprop_tb,$(CHECKS)/xprop/synth.log,$(CHECK_SECONDS)); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(CHECKS)/xprop/synth.log --status $$? --prefix XPROP \
+		--name "xprop opc_top synthesized netlist"
 
 # The bad case takes the reset off the AHB-Lite response flag in a copy of the RTL.
 xprop-bad:
@@ -233,7 +241,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) $(call flat_env,$(2
 	timeout $(CHECK_SECONDS) $(call layout,tests/checks/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
 
 flat_arrivals = $(if $(filter slices,$(FLAT_CLOCKS)),$(foreach corner,ss ff,( $(call flat_env,$(corner)) \
-	$(call layout,tests/checks/slice_latency.tcl,$(FLAT)/slice_arrival_$(corner).log) ) > /dev/null;))
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/slice_latency.tcl,$(FLAT)/slice_arrival_$(corner).log) ) > /dev/null;))
 
 flat-timing flat-timing-bad: THREADS = $(CHECK_THREADS)
 
@@ -291,7 +299,7 @@ power_session = set -- $($(1)_POWER); POWER_LEFS="$$1" POWER_LIBS="$$2" POWER_DE
 	POWER_SDC=$(strip $(2)) POWER_WINDOW=$(strip $(3)) POWER_LOG=$(strip $(4)) POWER_VCD=$(strip $(5)) \
 	POWER_SCOPE=$(strip $(6)) POWER_JSON=$(strip $(7)).json POWER_MEMORY_JSON=$(strip $(7))_memories.json \
 	POWER_IR="$(strip $(8))" POWER_BUMPS="$(strip $(9))" POWER_VOLTS=0.7 \
-	$(call layout,tests/checks/power.tcl,$(strip $(7)).log)
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/power.tcl,$(strip $(7)).log)
 
 shift-power: shift-power-opc_slice shift-power-opc_top
 shift-power-opc_slice shift-power-opc_top: THREADS = $(CHECK_THREADS)
