@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write simulation models of the kit's cells from their Liberty functions.
-
-Yosys turns each cell's function, flip-flop and latch groups into Verilog.
-It can't read the clock gates' state tables, so those get a written model:
-a latch open while the clock is low, then an AND.
-"""
+"""Write simulation models of the kit's cells from their Liberty functions."""
 
 import argparse
 import gzip
@@ -14,6 +9,7 @@ import subprocess
 import sys
 import tempfile
 
+# Yosys can't read the clock gates' state tables, so they get this model.
 CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;

@@ -1,5 +1,4 @@
-# Flat timing of the top with every slice's netlist inside, one mode at one
-# corner, so that no other corner's delays leak into the session
+# Flat timing of the top and its slices, one mode at one corner a session
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -26,13 +25,13 @@ read_sdc $::env(FLAT_SDC)
 # derate, as the slice's own constraints give them.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
-# A built tree is timed as built. While only the slices are routed, the
-# top's tree is taken as balanced to the slices' mean insertion delay: that
-# mean becomes the core clock's source latency, so that port budgets count
-# from it as they do from the mean arrival, and every slice register keeps
-# the offset from it that its slice's tree gives it alone. One arrival
-# serves both checks, because ideal latencies get no pessimism removal and
-# the derate's spread would count twice on every path inside a slice.
+
+# Clocks
+# Before the top's tree exists, the top's registers and port budgets take the
+# slices' mean clock arrival as their latency, since that tree will be
+# balanced to it, and each slice register keeps its own offset from it. One
+# arrival serves setup and hold, because an ideal latency gets no pessimism
+# removal and the derate's spread would count twice inside a slice.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

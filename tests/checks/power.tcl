@@ -1,5 +1,4 @@
-# Power of a level at the activity of one window of a simulation, and the
-# static drop of its supplies at that activity when asked for
+# Power and static drop of a level at one window of a simulation
 
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef

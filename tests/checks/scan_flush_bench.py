@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Write the scan flush bench of a level from its chain table.
-
-The bench holds test_mode and scan_en high, runs the core and fabric clocks
-together at the shift rate, and feeds each chain a random stream. Once a
-chain is full, its scan output must give the stream back one chain length
-later. Every SDFH stage stores the complement, so an odd chain returns the
-stream inverted. The level's own nets are dumped over a window after every
-chain is full, for the shift power check.
-"""
+"""Write the scan flush bench of a level from its chain table."""
 
 import argparse
 import csv
@@ -48,7 +40,8 @@ module scan_flush_tb;
     end
   end
 
-  // Output compared and next input driven at each falling edge
+  // Output compared and next input driven at each falling edge. Every SDFH
+  // stage stores the complement, so an odd chain returns the stream inverted.
   always @(negedge clk) begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (cycle >= LENGTH[chain]) begin
@@ -65,6 +58,8 @@ module scan_flush_tb;
     cycle++;
   end
 
+  // Once every chain is full, the level's own nets are dumped over a window
+  // for the shift power check.
   initial begin
     int failed;
     wait (cycle == LONGEST + 1);

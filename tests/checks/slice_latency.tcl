@@ -1,5 +1,4 @@
-# Clock arrival at every register clock pin of the routed slice, alone, at
-# one corner, written as a list for the flat timing of a top without a tree
+# Clock arrival at each register of the routed slice alone, at one corner
 
 foreach lef $::env(FLAT_LEFS) {
   read_lef $lef

@@ -1,5 +1,4 @@
-# Netlist of a level's layout without the cells that hold no logic, and
-# estimated parasitics of its placement when no extracted ones exist
+# Netlist and estimated parasitics of a placed level
 
 foreach lef $::env(NETLIST_LEFS) {
   read_lef $lef
