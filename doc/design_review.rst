@@ -64,7 +64,8 @@ their plusargs, as the testbench and sign-off name them.
        mode holds every macro enable low, and the result with no valid table
        is stated.
      - ``test=bist_traffic``, ``test=bist`` (quiet NaN after BIST),
-       ``test=rules`` (test mode) and the scan shift simulation
+       ``test=rules`` (test mode) and the scan flush simulation
+       (``make scan-flush``)
    * - 6
      - Four register macros and the 16.72 um table macro left 5.84 um for
        three pin channels of 420 pins each in the east half of the row.
@@ -72,6 +73,7 @@ their plusargs, as the testbench and sign-off name them.
      - The table macro moves to the east edge below the row, and each pair
        channel is about 11 um wide.
      - The placed slice, its layout picture and the floorplan check in CI
+       (``make slice-check``)
    * - 7
      - With point sources at the bump centres, the top's drop from the
        slices' macro power alone came to 2.1% against a share of 1.9%.
@@ -87,8 +89,8 @@ their plusargs, as the testbench and sign-off name them.
      - serious
      - The workload run prints each phase's start and end, and power is
        windowed on the heavier of the FP64 and special-function phases.
-     - ``test=workload`` (phase start and end figures) and the power report,
-       which names its window
+     - ``test=workload`` (phase start and end figures), the power report,
+       which names its window, and ``make shift-power`` for scan shift
    * - 9
      - Detecting a read that meets a writeback's macro write put the
        ``wb_dst`` pins (415 ps input delay) inside the one-cycle grant loop,
@@ -144,8 +146,8 @@ their plusargs, as the testbench and sign-off name them.
        with ``tck`` idle.
      - minor
      - ``trst_n`` clears the TAP asynchronously.
-     - ``test=bus`` (TAP reset with ``tck`` stopped) and gate simulation
-       from all ones
+     - ``test=bus`` (TAP reset with ``tck`` stopped), gate simulation from
+       all ones, and the four-state reset run (``make xprop``)
    * - 17
      - The throughput limits held only at ``LANES = 4``.
      - minor
@@ -164,7 +166,7 @@ their plusargs, as the testbench and sign-off name them.
      - minor
      - Utilization is measured on the routed slice, and the outline carries
        an allowance that is corrected after the first routed run.
-     - The utilization script on the routed slice
+     - ``make utilization`` on the routed slice
    * - 20
      - At-speed capture could not launch into the crossbar, because test
        mode holds the macros disabled and their outputs feed the crossbar's
@@ -174,7 +176,7 @@ their plusargs, as the testbench and sign-off name them.
        the macro's multiplexed inputs, which also makes both legs of every
        BIST multiplexer observable.
      - ``test=rules`` (test mode), capture-mode timing at both levels and
-       the scan shift simulation
+       ``make scan-flush``
    * - 21
      - BIST never tested the write masks, so a mask bit stuck enabled would
        pass and corrupt predicated writes.
