@@ -108,7 +108,7 @@ their plusargs, as the testbench and sign-off name them.
        the count by half. ``LANES`` is set at the first synthesis to come
        nearest 345,000 cells, and the sign-off capacity of about 110,000
        cells a level is checked there.
-     - The first synthesis record
+     - Run record R1, first synthesis
    * - 11
      - ``iss_rd_done`` carried one tag a cycle while up to four
        instructions can finish reading together.
@@ -175,8 +175,8 @@ their plusargs, as the testbench and sign-off name them.
      - In capture mode the read-data registers load an exclusive-or fold of
        the macro's multiplexed inputs, which also makes both legs of every
        BIST multiplexer observable.
-     - ``test=rules`` (test mode), capture-mode timing at both levels and
-       ``make scan-flush``
+     - ``test=rules`` (test mode), capture-mode timing at both levels (run
+       record R2) and ``make scan-flush``
    * - 21
      - BIST never tested the write masks, so a mask bit stuck enabled would
        pass and corrupt predicated writes.
