@@ -5,9 +5,11 @@ set design opc_slice
 # Floorplan. The first synthesis gave 3,515 um2 of cells; with 30% for scan,
 # the clock tree and repair, and 2,950 um2 of macros, 62% needs 12,150 um2.
 # The macro row of four 27.72 um pairs then sets a core of 111 um square.
+# The first routed slice, 412 rows tall, came out at 61.3%, so the core was
+# cut by six rows to 406, which routed at 62.1%.
 set site asap7sc7p5t
 set core_width 111.078
-set core_height 111.240
+set core_height 109.620
 set core_margin 1.080
 set macro_channel 10.700
 set macro_halo 1.000
@@ -50,9 +52,10 @@ set scan_balance_pct 2
 
 # Placement. The fanout bound makes repair build the buffer tree on scan_en.
 # Every output port gets its own buffer of this size, which drives the top's
-# wire to its port buffers.
+# wire to its port buffers, and every input a small one.
 set place_density 0.68
 set max_fanout 24
+set input_buffer BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree. The macros' clock pins are taken off their gates while the

@@ -116,19 +116,21 @@ dict for {chain net} $chain_end {
   $bterm connect $net
 }
 
-# Output port buffers. Each output gets its own driver, sized for the
+# Port buffers. Every input gets a buffer of its own, so that nothing else
+# hangs on the top's wire, and every output its own driver, sized for the
 # top's wire to its port buffers, so the timing views carry a clean arc.
-# Repair would trade them down for area, so they are kept as inserted.
+# Repair would trade them away for area, so they are kept as inserted.
+buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 set port_buffers {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
     continue
   }
-  foreach pin [[$bterm getNet] getITerms] {
-    if {[$pin isOutputSignal]} {
-      lappend port_buffers [[$pin getInst] getName]
-    }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    lappend port_buffers [$buffer getName]
   }
 }
 set_dont_touch [get_cells $port_buffers]
