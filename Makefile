@@ -54,11 +54,13 @@ endef
 FORCE:
 
 include tools/tools.mk
+include tools/eq.mk
 
 export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS KIT_RC DONT_USE THREADS
 
 include flow/slice.mk
 include flow/top.mk
+include flow/picture.mk
 include check.mk
 include tests/checks.mk
 
