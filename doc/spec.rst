@@ -522,8 +522,8 @@ Floorplan
 Slice
 -----
 
-A slice is square, with a core of 111.1 x 111.2 um and an outline of
-113.2 x 113.4 um at ``LANES = 4``. Utilization counts standard-cell area
+A slice is near square, with a core of 111.1 x 109.6 um and an outline of
+113.2 x 111.8 um at ``LANES = 4``. Utilization counts standard-cell area
 (taps, buffers and the clock tree included, fill and decap not) plus macro
 area, over core area, and it is measured on the routed slice. Its target is
 62%.
@@ -556,8 +556,9 @@ details.
      - 12,123 um² (110.1 um square)
 
 The macro row needs nearly 111.1 um (see below), a little more, so the core
-is 111.1 um wide and the estimate comes to 61% on a square core. That leaves
-room for an allowance of up to 34% at 62%. Sizing at 62% from the synthesized area alone would end
+is 111.1 um wide and the estimate comes to 61% on a square core. The first
+routed slice, with a square core of 412 rows, measured 61.3%, so the core
+was cut by six rows to 109.6 um, and the routed slice then measured 62.1%. Sizing at 62% from the synthesized area alone would end
 near 73% once scan, the tree and repair are added, which is why the core
 carries the allowance. It is corrected after the first routed run.
 
@@ -638,10 +639,10 @@ M7.
    * - Width: 40 (west end) + 8 x 113.2 + 7 x 4 + 2 (east end) um and
        margins
      - 979.0 um
-   * - Height: 6 + 113.4 + 24 um and margins
-     - 144.7 um
+   * - Height: 6 + 111.8 + 24 um and margins
+     - about 143 um
    * - Aspect ratio
-     - 979.0 / 144.7 = 6.8, about 7:1
+     - 979 / 143 = 6.8, about 7:1
 
 .. list-table::
    :header-rows: 1
