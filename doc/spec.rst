@@ -555,7 +555,7 @@ details.
    * - Core area at 62%
      - 12,123 um² (110.1 um square)
 
-The macro row needs nearly 111.1 um (see below), a little more, so the core
+The macro row needs 111.1 um (see below), a little more, so the core
 is 111.1 um wide and the estimate comes to 61% on a square core. The first
 routed slice, with a square core of 412 rows, measured 61.3%, so the core
 was cut by six rows to 109.6 um, and the routed slice then measured 62.1%. Sizing at 62% from the synthesized area alone would end
