@@ -555,12 +555,13 @@ details.
    * - Core area at 62%
      - 12,123 um² (110.1 um square)
 
-The macro row needs 111.1 um (see below), a little more, so the core
-is 111.1 um wide and the estimate comes to 61% on a square core. The first
-routed slice, with a square core of 412 rows, measured 61.3%, so the core
-was cut by six rows to 109.6 um, and the routed slice then measured 62.1%. Sizing at 62% from the synthesized area alone would end
-near 73% once scan, the tree and repair are added, which is why the core
-carries the allowance. It is corrected after the first routed run.
+The macro row sets the width at 111.1 um (see below), a little more than
+that, and the estimate comes to 61% on a square core. Sizing at 62% from
+the synthesized area alone would end near 73% once scan, the tree and repair
+are added, which is why the core carries the allowance and is corrected
+after the first routed run. That run, on a square core of 412 rows, measured
+61.3%, so the core was cut by six rows to 109.6 um, and the routed slice
+then measured 62.1%.
 
 The register macros stand in one row along the north edge, upright, in
 pairs whose pin edges face a shared logic channel. Every signal pin of the
@@ -586,16 +587,16 @@ tenth of M5 by straps, which leaves about 350 tracks, or 86% use. Its cells
 its M4 pins cleanly. Neighbouring pairs stand back to back on their pinless
 edges, so the row is about 4 x (8.36 + 10.7 + 8.36) = 109.7 um wide plus the
 rounding, and the widest gap, 1.1 um between the west and east halves, is
-far under the 12 um limit for plain channels. The row fits the 111.1 um core
-width.
+far under the 12 um limit for plain channels. With the rounding the row
+spans the full 111.1 um core width.
 
 The 16.72 um table macro does not fit in the row. Beside four register
 macros it would leave 5.84 um for three pin channels of about 420 pins each.
 It stands on the east edge below the row instead, with its pins facing west
 into the special-function unit. An 8 um gap between its top and the row
-leaves the router room to reach the pins of the east pair above it. The crossbar and collectors fill the middle,
-and the operand output registers form a band along the south edge. Test
-pins are on the west edge.
+leaves the router room to reach the pins of the east pair above it. The
+crossbar and collectors fill the middle, and the operand output registers
+form a band along the south edge. Test pins are on the west edge.
 
 .. list-table::
    :header-rows: 1
