@@ -190,6 +190,10 @@ macros 0 to 7 are the register macros and 8 is the coefficient table.
 Views handed off
 ================
 
+``make top-views`` builds the views of the top under ``build/opc_top/``,
+after building the slice's own under ``build/opc_slice/``
+(``make slice-views``). None of them is committed.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -197,18 +201,19 @@ Views handed off
    * - View
      - Contents
    * - GDS
-     - ``opc_top`` with the eight slices merged in
+     - ``final.gds``, the top with the eight slices merged in
    * - LEF
-     - Abstract of ``opc_top`` for chip placement
+     - ``opc_top.lef``, the abstract for chip placement
    * - Liberty
-     - Timing models of ``opc_top`` at the slow, typical and fast corners
+     - ``opc_top_ss.lib``, ``opc_top_tt.lib`` and ``opc_top_ff.lib``, timing
+       models at the slow, typical and fast corners
    * - Netlist
-     - Scan-inserted gate netlists of ``opc_top`` and ``opc_slice``
+     - ``opc_top.v`` and ``opc_slice.v``, scan-inserted gate netlists
    * - SPEF
-     - Extracted parasitics of both levels
+     - Extracted parasitics of both levels, one file a corner
    * - SDC
      - One constraint set per mode (``func``, ``shift``, ``capture``,
-       ``bist``, ``tap``)
+       ``bist``, ``tap``) in ``constraints/``
 
 The macros have a typical timing view only, so their timing at the slow and
 fast corners is an estimate and carries a 10% derate. The README's table of
