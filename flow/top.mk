@@ -7,22 +7,26 @@ TOP_CONFIG := flow/top/config.tcl
 TOP_RTL ?= rtl/opc_pkg.sv $(filter-out rtl/opc_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/opc_top_func.sdc
 TOP_SDC_FILES := $(wildcard constraints/opc_top_*.sdc) constraints/opc_derate.sdc
+TOP_MODES := func shift capture bist tap
 
 # The slice as the top sees it: its abstract and timing views
 TOP_SLICE_LEF ?= $(BUILD)/opc_slice/opc_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/opc_slice/opc_slice_ss.lib
+TOP_SLICE_LIB_TT ?= $(BUILD)/opc_slice/opc_slice_tt.lib
 TOP_SLICE_LIB_FF ?= $(BUILD)/opc_slice/opc_slice_ff.lib
+TOP_SLICE_GDS ?= $(BUILD)/opc_slice/final.gds
 
 # The top keeps the TAP's asynchronously cleared flops, the reset
 # synchronizers and the falling-edge TDO flop, which stay out of the chains.
 TOP_DONT_USE := $(filter-out DFFASRHQN* DFFL*,$(DONT_USE))
 
 export TOP_OUT := $(TOP)
-export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_LIB_FF TOP_DONT_USE PYTHON
+export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_LIB_TT TOP_SLICE_LIB_FF TOP_DONT_USE PYTHON
 
-.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-final
+.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-final \
+	top-gds top-views top-route-timing
 
-top: top-final
+top: top-final top-gds top-views top-route-timing
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-power: $(TOP)/3_power.odb
@@ -67,6 +71,11 @@ $(TOP)/power.sum: $(TOP)/2_floorplan.odb $(TOP_CONFIG) flow/top/power.tcl FORCE
 
 $(TOP)/3_power.odb: $(TOP)/power.sum
 	$(call layout,flow/top/power.tcl,$(TOP)/3_power.log)
+
+# Bump feed points in the sign-off configuration, from the grid's M9 straps
+.PHONY: top-bumps
+top-bumps: $(TOP)/3_power.def flow/top_bumps.py
+	$(PYTHON) flow/top_bumps.py --def $< --config signoff/opc_top.toml
 
 # Scan flop swap
 $(TOP)/scan.sum: $(TOP)/3_power.odb $(TOP_CONFIG) flow/top/scan_swap.tcl FORCE
@@ -117,10 +126,57 @@ $(TOP)/6_final.odb: $(TOP)/final.sum
 	$(call layout,flow/top/finish.tcl,$(TOP)/6_final.log)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+	@test -f $@
+
+# GDS: the final DEF streamed with the platform's layer map and merged with
+# the slice's GDS and the cells' GDS. The slice's macros have no layout.
+TOP_GDS_LIBS := $(TOP_SLICE_GDS) $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-gds: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/6_final.def $(TOP_SLICE_GDS) flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF) --gds $(TOP_GDS_LIBS) --allow-empty 'fake.*' \
+		--out $@ > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
+
+# Hand-off views: abstract, netlist, and Liberty and parasitics for each
+# corner, a session each. The views' constraints leave out the input
+# drivers, which a timing model would count into every arc.
+TOP_CORNERS := ss tt ff
+
+top-views: $(TOP)/final.gds $(TOP)/opc_top.lef $(TOP)/opc_top.v \
+	$(foreach corner,$(TOP_CORNERS),$(TOP)/opc_top_$(corner).lib $(TOP)/opc_top_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),$(TOP)/opc_top_$(mode).sdc)
+
+$(TOP)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP)/opc_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_CONFIG)
+	$(call layout,flow/top/abstract.tcl,$(TOP)/abstract.log)
+
+$(TOP)/opc_top.v: $(TOP)/6_final.v
+	cp $< $@
+
+$(TOP)/opc_top_%.spef: $(TOP)/opc_top_%.lib
+	@test -f $@
+
+$(TOP)/opc_top_%.lib: $(TOP)/6_final.odb $(TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl $(TOP_CONFIG)
+	VIEW_CORNER=$* $(call layout,flow/top/timing_view.tcl,$(TOP)/view_$*.log)
+
+# Each sign-off mode timed on the final top at the slow and fast corners, a
+# session each. The slow session also writes the mode's constraints with
+# the port budgets resolved against the tree.
+top-route-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(TOP)/6_final_$(mode)_$(corner).rpt))
+
+$(TOP)/opc_top_%.sdc: $(TOP)/6_final_%_ss.rpt
+	@test -f $@
+
+$(TOP)/6_final_%.rpt: $(TOP)/6_final.odb $(TOP_SDC_FILES) flow/top/route_timing.tcl
+	TOP_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+		$(call layout,flow/top/route_timing.tcl,$(TOP)/route_timing_$*.log)
 
 # Each sign-off mode timed on the placed top
-TOP_MODES := func shift capture bist tap
-
 .PHONY: top-timing
 top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/5_place_$(mode).rpt)
 

@@ -25,6 +25,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+set repair_checks {-setup -hold}
 source flow/top/repair.tcl
 detailed_placement
 check_placement -verbose

@@ -16,9 +16,13 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer $route_
 
 global_route -congestion_report_file $out/5_2_grt_congestion.rpt -verbose
 
-# Repair on the routes. New cells are routed at the end of the session.
+# Setup repair on the routes; new cells are routed at the end of the
+# session. Hold waits for extracted wires, because the routes' estimate of
+# the clock nets called for over 30,000 hold buffers where the tree stage
+# had needed 11,000, and they crowded the strips.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set repair_checks -setup
 source flow/top/repair.tcl
 detailed_placement
 global_route -end_incremental

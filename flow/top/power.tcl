@@ -32,10 +32,14 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Slices: their M6 supply straps join the M7 straps that cross them. The cut
+# Slices: M7 straps of their own, four times as dense as over the strips,
+# land on their M6 supply straps and meet the M8 straps above. The cut
 # pitch keeps the V6 cuts at the deck's spacing.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells opc_slice
+add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width -spacing $slice_m7_spacing \
+  -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -19,5 +19,11 @@ check_placement -verbose
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/5_3_route_drc.rpt -verbose 1
 
+# Setup and hold repair on extracted wires, routed again after each round
+set_dont_use $::env(TOP_DONT_USE)
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules" \
+  -route_args "-output_drc $out/5_3_route_drc.rpt"
+
 write_db $out/5_3_route.odb
 write_def $out/5_3_route.def
