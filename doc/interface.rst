@@ -802,7 +802,9 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
 ``trst_n`` puts it into Test-Logic-Reset with IDCODE selected, as does five
 ``tck`` cycles with ``tms`` high. Capture-IR loads ``4'b0001``. Data
 registers shift least significant bit first, from ``tdi`` towards ``tdo``,
-and ``tdo`` shows bit 0 of the selected register outside the shift states.
+and ``tdo`` changes on the falling edge of ``tck``. It shows bit 0 of the
+register being shifted in Shift-IR and Shift-DR and is low in every other
+state, so it is known from ``trst_n`` on.
 
 .. list-table::
    :header-rows: 1

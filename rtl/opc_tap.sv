@@ -152,11 +152,17 @@ module opc_tap
   end
 
   // Test data out, on the falling edge
+  // Outside the shift states tdo is held low, because the data register has no
+  // reset and would otherwise put an unknown value on the pin after trst_n.
   always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= ir_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= dr_shift[0];
     end else begin
-      tdo <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      tdo <= 1'b0;
     end
   end
 
