@@ -34,3 +34,20 @@ ci:
 .PHONY: bench-lanes2
 bench-lanes2:
 	tests/run_lanes2.sh
+
+# Routed levels: router violations, unrouted nets and slack in every mode and
+# corner, each either clean or listed in signoff/pending
+.PHONY: routed routed-bad
+routed:
+	$(PYTHON) tests/routed_check.py --level opc_slice --folder $(SLICE) --route-log $(SLICE)/6_3_route.log \
+		--modes func shift capture bist
+	$(PYTHON) tests/routed_check.py --level opc_top --folder $(TOP) --route-log $(TOP)/5_3_route.log \
+		--modes func shift capture bist tap
+
+routed-bad:
+	! $(PYTHON) tests/routed_check.py --level opc_slice --folder tests/cases/routed_bad \
+		--route-log tests/cases/routed_bad/route.log --modes func \
+		--pending tests/cases/routed_bad/pending > $(BUILD)/routed_bad.log
+	grep -q 'MISS: router violations 12' $(BUILD)/routed_bad.log
+	grep -q 'MISS: func ss setup -31.0 ps' $(BUILD)/routed_bad.log
+	@echo "routed-level check refuses the bad level"

@@ -39,6 +39,8 @@ step floorplan make slice-check top-check
 step floorplan-bad make slice-check-bad top-check-bad
 step legal make legal
 step legal-bad make legal-bad
+step routed make routed
+step routed-bad make routed-bad
 step equivalence make THREADS="$threads" eq
 
 for name in "${failures[@]}"; do
