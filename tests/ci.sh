@@ -29,7 +29,7 @@ threads=${CI_THREADS:-8}
 
 step lock signoff lock
 step slice-function signoff run signoff/opc_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_opc_slice
-step top-function signoff run signoff/opc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench,mutants}" -j "$threads" --out build/signoff/ci_opc_top
+step top-function signoff run signoff/opc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" -j "$threads" --out build/signoff/ci_opc_top
 step lanes2-bench make bench-lanes2
 step flow make THREADS="$threads" slice top
 step timing make THREADS="$threads" slice-timing top-timing
