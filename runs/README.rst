@@ -65,3 +65,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - 106,075
      - `First placement of both levels <r3_first_placement.rst>`_
+   * - R4
+     - 1190aa4
+     - opc_slice
+     - GDS, whole sign-off
+     - +9.8 (capture)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 62.09% utilization
+     - `The routed slice and its first whole sign-off runs <r4_routed_slice.rst>`_
+   * - R5
+     - dda2dda
+     - opc_top
+     - GDS, whole sign-off started
+     - -258.7 (func)
+     - -92,700
+     - +4.2
+     - 428
+     - 0
+     -
+     - `The routed top and its power-grid trial <r5_routed_top.rst>`_

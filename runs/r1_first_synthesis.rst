@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R1: first synthesis and the choice of LANES
-==========================================
+===========================================
 
 The first synthesis of each level ran on the complete RTL at ``LANES = 4``,
 at the slow corner with RVT and LVT cells, the functional constraints and

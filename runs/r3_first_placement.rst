@@ -1,6 +1,6 @@
-=================================
+==================================
 R3: first placement of both levels
-=================================
+==================================
 
 Both levels were built from one checkout by ``make THREADS=8 slice top
 top-timing`` (about 25 s in all), the top on the placed slice's abstract and
