@@ -31,7 +31,7 @@ These are the flow's own single-corner reports on extracted parasitics
 (``make slice-route-timing``). The clock tree has 245 to 253 ps of latency
 and 8 ps of skew; clock slew at the registers is 24 ps at the typical corner.
 Power over the workload's FP64 window is 61.6 mW, against 38.1 mW over the
-SFU window, and static drop is 0.223% of the supply against the slice's
+SFU window. Static drop is 0.188% in the whole sign-off run (0.223% in the flow's own analysis) against the slice's
 0.4%.
 
 The first whole sign-off run failed on missing input-port buffers, which
