@@ -194,3 +194,34 @@ their plusargs, as the testbench and sign-off name them.
        ``ahb_hreadyout`` low until the internal reset ends.
      - ``test=reset`` (core-side write in the first cycle after
        ``hresetn`` rises)
+   * - 23
+     - With the top's scan ports at the west end, functional-mode paths from
+       ``scan_in`` to chains 900 um away missed the clock by about 500 ps
+       and stitching came to about 8% of the wirelength.
+     - minor
+     - The top's ``scan_in`` and ``scan_out`` pins sit on the north edge
+       beside the chains they serve; ``scan_en``, ``test_mode``, AHB-Lite
+       and JTAG stay west.
+     - Run record R3, the top's floorplan check
+   * - 24
+     - ``iss_ready`` and ``wb_ready`` were registered and stayed high for two
+       edges after ``rst_n`` fell, so a transfer could be taken and then
+       lost in the reset.
+     - serious
+     - The reset synchronizer's output, which falls with ``rst_n``, also
+       closes both ports.
+     - ``test=reset``, ``test=rules``
+   * - 25
+     - ``tdo`` showed the data register, which has no reset, in every TAP
+       state, so it was unknown after ``trst_n`` until the first Capture-DR.
+     - minor
+     - ``tdo`` is low outside Shift-IR and Shift-DR.
+     - The four-state reset check (``make xprop``)
+   * - 26
+     - The BIST and table broadcast from the west end and the table
+       read-back multiplexer cross 450 to 900 um of the top in one register
+       stage, and miss setup by 259 ps at the slow corner once routed.
+     - serious
+     - Open: a second broadcast and return stage in the RTL, with
+       ``TBL_RD_LAT`` moved to match.
+     - Run record R5, the top's routed timing
