@@ -21,7 +21,10 @@ netlist runs at power-up, the record). The routed top misses setup by
 cross the long axis in one register stage, which needs a second stage in the
 RTL; its first whole sign-off run is not complete. Every open item is in
 `signoff/pending`. Figures come from the runs named in the table (records in
-`runs/`), on the commits that `runs/README.rst` gives.
+`runs/`, with the commit of each run in `runs/README.rst`); the testbench,
+coverage, mutants and placed-check figures were reproduced by the CI sequence
+on a clean clone at commit 21c77c8. Short sign-off report excerpts of both
+levels are in `runs/excerpts/`.
 
 ## Targets and results
 
