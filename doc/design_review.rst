@@ -222,6 +222,7 @@ their plusargs, as the testbench and sign-off name them.
        read-back multiplexer cross 450 to 900 um of the top in one register
        stage, and miss setup by 259 ps at the slow corner once routed.
      - serious
-     - Open: a second broadcast and return stage in the RTL, with
-       ``TBL_RD_LAT`` moved to match.
+     - A second broadcast and return stage in the RTL (``BCAST_STAGES`` and
+       ``RET_STAGES`` of 2), with ``TBL_RD_LAT`` moved from 6 to 8; the
+       layout places each stage at its share of the long axis.
      - Run record R5, the top's routed timing

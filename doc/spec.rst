@@ -493,9 +493,9 @@ The run's length follows from the two parts. March C- has ten operations an
 address (one write, four read-write pairs and one read), so 256 addresses
 take 2,560 cycles. The mask passes take 6 x 128 = 768 cycles, so the run
 issues 3,328 operations. The hold and drain at the start and the broadcast,
-read and return pipelines at the end (7 edges) add about a dozen cycles on an
-idle block, which gives about 3,340 cycles from start to done, against the
-limit of 5,000.
+read and return pipelines at the end (9 edges, with two broadcast and two
+return stages) add about a dozen cycles on an idle block, which gives about
+3,340 cycles from start to done, against the limit of 5,000.
 
 A BIST start is taken only when the block is idle. The block lowers
 ``iss_ready`` and ``wb_ready``, drains, switches the macro inputs to the BIST

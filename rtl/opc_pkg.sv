@@ -57,9 +57,9 @@ package opc_pkg;
   localparam int SCAN_PORTS = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Top distribution: register stages between the west-end control block and the slices
-  localparam int BCAST_STAGES = 1;
-  localparam int RET_STAGES = 1;
-  localparam int TBL_RD_LAT = 6;
+  localparam int BCAST_STAGES = 2;
+  localparam int RET_STAGES = 2;
+  localparam int TBL_RD_LAT = BCAST_STAGES + RET_STAGES + 4;
 
   // Special-function unit: capture edge to first table read, and capture to result
   localparam int SFU_TBL_OFFSET = 3;
