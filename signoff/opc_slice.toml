@@ -1,5 +1,5 @@
 # Lane slice: the implementation's side of sign-off
-include = "signoff/opc_slice.limits.toml"
+include = ["signoff/opc_slice.limits.toml", "signoff/opc_slice.crossings.toml"]
 design = "designs/opc_slice.json"
 patience = 3
 

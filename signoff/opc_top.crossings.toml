@@ -1,0 +1,1 @@
+# Clock and reset crossings of the top
