@@ -73,6 +73,8 @@ set macro_clock_gate ICGx4_ASAP7_75t_R
 # that flat timing at the top reads worse than the block alone.
 set setup_margin 10
 set hold_margin 6
+# Share of the slew limit, in percent, kept in hand after the last hold repair
+set slew_margin 10
 
 # Finish
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R

@@ -43,6 +43,13 @@ repair_timing -hold -hold_margin $hold_margin
 # which is narrow, so setup is repaired once more and hold checked again.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair sizes its buffers for delay, not for the load behind them, and
+# one that took over a macro's write-mask net left a 0.35 ns edge at SS. Slew
+# is therefore repaired after it, with some margin for the detailed routes,
+# and hold is padded again where the larger driver took it.
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
