@@ -1,1 +1,104 @@
 # Clock and reset crossings of the top
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage"]
+reason = "core reset, asserted at once and released after two clk edges by opc_rst_sync, whose two flops are the only ones that see rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ctrl.u_fabric_rst_sync.stage"]
+reason = "fabric reset, asserted at once and released after two hclk edges by opc_rst_sync"
+
+# The slave's state and response flops take hresetn itself as a synchronous
+# clear, so that an address phase in the first hclk cycle after its release is
+# taken. Their next state in reset (IDLE, HREADYOUT high, HRESP OKAY) is the
+# one they load out of reset while no transfer is presented, which the bus
+# guarantees around its own reset, so a release close to an hclk edge cannot
+# upset them.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ctrl.u_ahb.state", "u_ctrl.u_ahb.ahb_hreadyout", "u_ctrl.u_ahb.ahb_hresp"]
+reason = "the AMBA AHB protocol releases HRESETn synchronously to HCLK with the bus idle, and while the bus is idle these flops load the same values in and out of reset"
+
+# In scan test the fabric reset bypasses its synchronizer, whose flops are not
+# on a chain, and reaches the request side of the handshake straight from the
+# pin. The tester drives hresetn like any other input and holds it steady
+# through the capture pulses.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["hresetn"]
+to = ["u_ctrl.u_ahb.req", "u_ctrl.u_ahb.holdoff", "u_ctrl.u_ahb.req_index", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata", "u_ctrl.u_ahb.ahb_hrdata"]
+reason = "test_mode selects hresetn itself as the fabric reset, and the tester holds it steady through capture"
+
+# Two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_ahb.req"]
+to = ["u_ctrl.u_csr.u_sync.stage"]
+stages = 2
+reason = "AHB-Lite request level into the core, held until the core's acknowledge has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_csr.ack"]
+to = ["u_ctrl.u_ahb.u_sync.stage"]
+stages = 2
+reason = "acknowledge level of the four-phase handshake, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_tap.start_req"]
+to = ["u_ctrl.u_bist.u_sync.stage"]
+stages = 2
+reason = "TAP BIST start level, held until its echo comes back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_bist.tap_echo"]
+to = ["u_ctrl.u_tap.u_sync.stage"]
+stages = 2
+reason = "echo of the synchronized BIST start level, which lets the TAP drop its request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_csr.core_up", "u_ctrl.u_tbl.tbl_valid", "u_ctrl.u_bist.done"]
+to = ["u_ctrl.u_ahb.u_sync.stage", "u_ctrl.u_tap.u_sync.stage"]
+stages = 2
+reason = "status levels (core ready, table loaded, BIST done) for STATUS and the TAP's BIST_STATUS register, each steady for many cycles between changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_bist.state"]
+to = ["u_ctrl.u_ahb.u_sync.stage", "u_ctrl.u_tap.u_sync.stage"]
+stages = 2
+reason = "BIST busy level for STATUS and BIST_STATUS"
+
+# Handshake data
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_ahb.req_index", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata"]
+reason = "request word, loaded with the request level and held until the acknowledge falls. The core samples it only while the synchronized request is high and not yet answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_csr.resp_err", "u_ctrl.u_csr.resp_rdata"]
+reason = "answer word, loaded at or before the edge that raises the acknowledge and held until the acknowledge falls. The slave samples it in WAIT_CORE on the synchronized acknowledge"
+
+# Status words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_bist.pass"]
+to = ["u_ctrl.u_ahb.ahb_hrdata"]
+reason = "written at the edge that sets BIST done and held until the next start clears done. STATUS masks it with the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_bist.fail"]
+to = ["u_ctrl.u_tap.dr_shift"]
+reason = "collected one edge before BIST done is set and held until the next run collects, thousands of core cycles after done falls. Capture-DR masks them with the synchronized done"
