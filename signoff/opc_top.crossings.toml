@@ -13,6 +13,14 @@ from = ["hresetn"]
 to = ["u_ctrl.u_fabric_rst_sync.stage"]
 reason = "fabric reset, asserted at once and released after two hclk edges by opc_rst_sync"
 
+# The constraints time trst_n against tck like the other JTAG inputs, so it
+# is named here to be searched as the asynchronous clear that it is.
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_ctrl.u_tap_rst_sync.stage"]
+reason = "TAP reset, asserted at once and released after two tck edges by opc_rst_sync, whose output clears the TAP controller, its instruction, start request and tdo asynchronously"
+
 # The slave's state and response flops take hresetn itself as a synchronous
 # clear, so that an address phase in the first hclk cycle after its release is
 # taken. Their next state in reset (IDLE, HREADYOUT high, HRESP OKAY) is the
