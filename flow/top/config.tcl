@@ -65,9 +65,14 @@ set scan_excluded_clocks {tck}
 set scan_excluded_names {*rst_sync*}
 set scan_balance_pct 2
 
-# Placement
+# Placement. The long-axis stages and the core reset synchronizer are held
+# in regions of the north strip, sized from their registers' area.
 set place_density 0.45
 set scan_enable_fanout 24
+set stage_density 0.30
+set stage_min_width 8.0
+set ready_band 3.0
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree, in ps. Estimates take clock wires at M5's resistance, which
 # the tree is routed on, rather than the platform's mean of all layers.

@@ -18,11 +18,86 @@ source $::env(KIT_RC)
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
+# Region in the north strip that holds the registers whose names match the
+# pattern, on the given side of x (west, east or centre)
+set block [ord::get_db_block]
+proc hold_in_strip {block name x side pattern strip_y0 strip_y1} {
+  global stage_density stage_min_width
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "place: no register matches $pattern"
+  }
+  set height [expr {$strip_y1 - $strip_y0}]
+  set width [expr {max($stage_min_width, $area / ($stage_density * $height))}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set x0 [dict get {west 1.0 centre 0.5 east 0.0} $side]
+  set x0 [expr {$x - $x0 * $width}]
+  set box [list $x0 $strip_y0 [expr {$x0 + $width}] $strip_y1]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Held %d registers of %s at x %.1f to %.1f um" [llength $members] $name {*}[lmap i {0 2} {lindex $box $i}]]
+}
+
+# Long-axis stages. Left to the placer, both stages of the broadcast and of
+# the return sat beside the control block, and the last wire to the far
+# slice was 830 um long. Each stage is held where the wires on both of its
+# sides are about equally long: the broadcast's last stage, which feeds all
+# eight slices, and the return's first, behind the read-back multiplexer,
+# at the middle of the row, and the other stage of each half-way between
+# there and the control block. Two regions at one place stand side by
+# side, since regions must not overlap.
+set row_x0 {}
+set row_x1 {}
+set row_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "opc_slice"} {
+    set box [$inst getBBox]
+    lappend row_x0 [ord::dbu_to_microns [$box xMin]]
+    lappend row_x1 [ord::dbu_to_microns [$box xMax]]
+    lappend row_top [ord::dbu_to_microns [$box yMax]]
+  }
+}
+set row_middle [expr {([tcl::mathfunc::min {*}$row_x0] + [tcl::mathfunc::max {*}$row_x1]) / 2}]
+set west_box [lindex [[$block findRegion west_end] getBoundaries] 0]
+set control_x [ord::dbu_to_microns [expr {([$west_box xMin] + [$west_box xMax]) / 2}]]
+set half_way [expr {($control_x + $row_middle) / 2}]
+set strip_y0 [expr {[tcl::mathfunc::max {*}$row_top] + $slice_halo}]
+set strip_y1 [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set stage_y1 [expr {$strip_y1 - $ready_band}]
+
+hold_in_strip $block broadcast_first $half_way west {^u_bcast_(control|data)\.stage\\?\[1\\?\]} $strip_y0 $stage_y1
+hold_in_strip $block broadcast_last $row_middle west {^u_bcast_(control|data)\.stage\\?\[2\\?\]} $strip_y0 $stage_y1
+hold_in_strip $block return_first $row_middle east {^u_return\.stage\\?\[1\\?\]} $strip_y0 $stage_y1
+hold_in_strip $block return_last $half_way east {^u_return\.stage\\?\[2\\?\]} $strip_y0 $stage_y1
+
+# The core reset synchronizer gates iss_ready and wb_ready on their way
+# out, with only the output budget left, so it stands by those two pins
+# rather than wherever its other loads pull it. The stages keep out of
+# the band along the north edge that it takes.
+set ready_x {}
+foreach name {iss_ready wb_ready} {
+  set box [[$block findBTerm $name] getBBox]
+  lappend ready_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set ready_middle [expr {([lindex $ready_x 0] + [lindex $ready_x 1]) / 2}]
+hold_in_strip $block core_reset $ready_middle centre {^u_rst_sync\.} [expr {$strip_y1 - $ready_band}] $strip_y1
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
 # Scan chains by location
-set block [ord::get_db_block]
 set table [open $out/scan_flops.tsv w]
 puts $table "name\tx\ty\tclock"
 foreach inst [$block getInsts] {
@@ -96,26 +171,57 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# The top's scan outputs were tied low in the RTL. Each now takes its
-# chain's last flop, and the tie cell goes.
+# Net that nothing reads any more, with its tie or buffer driver, and so
+# on back along the buffers
+proc remove_unread {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# The top's scan outputs were tied low in the RTL, through the port
+# buffers of synthesis. Each now takes its chain's last flop. The old
+# buffer and its net go too: the net keeps the port's name, so a netlist
+# written later would drive the port from both.
 dict for {chain net} $chain_end {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   $bterm disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set driver [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tied
-    }
-  }
+  remove_unread $tied
   $bterm connect $net
 }
 global_connect
 
 # Port buffers. Those of the south ports settle in the strip under the
-# slices, next to their pins.
+# slices, next to their pins. Setup repair took out 48 of them on the
+# AHB-Lite inputs, so repairs are told to keep them.
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
+
+# The inputs under case analysis get theirs by hand, since buffer_ports
+# leaves them out.
+foreach name {test_mode scan_en} {
+  set box [[$block findBTerm $name] getBBox]
+  set pin [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell $port_buffer -net $name -location $pin \
+    -buffer_name ${name}_port -net_name ${name}_buffered
+}
 detailed_placement
 
 # Repair: buffer trees on wide nets such as scan_en, then setup
