@@ -1,0 +1,166 @@
+==========================
+Clock and reset crossings
+==========================
+
+The top has three asynchronous clocks: the core clock ``clk`` (1.2 GHz), the
+fabric clock ``hclk`` (500 MHz) and ``tck`` (50 MHz). Every crossing between
+them sits in the west-end control block ``u_ctrl``, where the AHB-Lite slave
+and the TAP meet the core-side registers and the BIST sequencer. The slices
+run on ``clk`` alone and take their reset from a core-clock register of the
+top, so a slice has no crossing of its own.
+
+We pass single levels through two-flop synchronizers (``opc_sync``) and move
+words by holding them steady beside a synchronized level. The sign-off
+crossing check finds each crossing in the routed netlist of every mode and
+matches it against the entries in the top's crossings file of the sign-off
+configuration, which give the scheme and the reason.
+
+Crossings
+=========
+
+Register names are those of the final netlist, below ``u_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 12 14 22
+
+   * - From
+     - To
+     - Clocks
+     - Scheme
+     - Why it is safe
+   * - ``u_ahb.req``
+     - ``u_csr.u_sync``
+     - hclk to clk
+     - synchronizer, 2 stages
+     - Request level, held until the acknowledge comes back
+   * - ``u_csr.ack``
+     - ``u_ahb.u_sync``
+     - clk to hclk
+     - synchronizer, 2 stages
+     - Acknowledge level, held until the request falls
+   * - ``u_ahb.req_index``, ``req_write``, ``req_wdata``
+     - ``u_csr`` decode, answer and table command registers
+     - hclk to clk
+     - qualified
+     - Loaded with the request and held until the acknowledge falls. Sampled
+       only while the synchronized request is high and unanswered.
+   * - ``u_csr.resp_err``, ``resp_rdata``
+     - ``u_ahb.state``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - clk to hclk
+     - qualified
+     - Loaded no later than the edge that raises the acknowledge, held while
+       it is high, and sampled in ``WAIT_CORE`` on the synchronized
+       acknowledge
+   * - ``u_tap.start_req``
+     - ``u_bist.u_sync``
+     - tck to clk
+     - synchronizer, 2 stages
+     - BIST start level, held until its echo comes back
+   * - ``u_bist.tap_echo``
+     - ``u_tap.u_sync``
+     - clk to tck
+     - synchronizer, 2 stages
+     - Echo of the synchronized start level
+   * - ``u_csr.core_up``, ``u_tbl.tbl_valid``, ``u_bist.done``
+     - ``u_ahb.u_sync``, ``u_tap.u_sync``
+     - clk to hclk, tck
+     - synchronizer, 2 stages
+     - Status levels that stay put for many cycles between changes
+   * - BIST busy (``u_bist.state``)
+     - ``u_ahb.u_sync``, ``u_tap.u_sync``
+     - clk to hclk, tck
+     - synchronizer, 2 stages
+     - Not yet safe, see below
+   * - ``u_bist.pass``
+     - ``u_ahb.ahb_hrdata`` (``STATUS``)
+     - clk to hclk
+     - qualified
+     - Written at the edge that sets done, held until the next start, and
+       masked with the synchronized done
+   * - ``u_bist.fail`` (72 bits)
+     - ``u_tap.dr_shift`` (``BIST_STATUS``)
+     - clk to tck
+     - qualified
+     - Collected one edge before done rises, held until the next run
+       collects, and masked with the synchronized done
+
+The masks on ``pass`` and ``fail`` work because the next run changes them
+long after done falls. A BIST run takes about 3,400 core cycles, while done
+clears both synchronizers within three ``tck`` edges (60 ns, or 72 core
+cycles).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Reset
+     - Reaches
+     - Scheme
+     - Why it is safe
+   * - ``rst_n``
+     - ``u_rst_sync.stage``
+     - reset
+     - Asserted at once and released two ``clk`` edges later. Nothing else
+       sees the pin.
+   * - ``hresetn``
+     - ``u_ctrl.u_fabric_rst_sync.stage``
+     - reset
+     - As ``rst_n``, on ``hclk``
+   * - ``hresetn``
+     - ``u_ahb.state``, ``ahb_hreadyout``, ``ahb_hresp``
+     - other
+     - These flops take the pin as a synchronous clear, so that an address
+       phase in the first cycle after the release is taken. AMBA AHB
+       releases HRESETn synchronously to HCLK with the bus idle, and while
+       the bus is idle these flops load their reset values anyway.
+   * - ``trst_n``
+     - ``u_ctrl.u_tap_rst_sync.stage``
+     - reset
+     - Asserted at once and released two ``tck`` edges later. Its output
+       clears the TAP asynchronously.
+
+The constraints time ``trst_n`` against ``tck`` with the other JTAG inputs,
+so its entry names it to have it searched as an asynchronous input.
+
+Scan capture
+============
+
+In capture ``test_mode`` selects ``hresetn`` itself as the fabric reset,
+because the synchronizer flops are not on a chain. The pin then reaches the
+request flops, the holdoff counter, the request word and ``ahb_hrdata``
+directly, 73 crossings in all. They have an entry of their own for the
+capture mode, with scheme other, since the tester drives ``hresetn`` like
+any other input and holds it steady through the capture pulses. Shift is
+not searched, because it only moves the chains.
+
+Open fault: the BIST busy level
+===============================
+
+``opc_bist_ctrl`` drives ``active`` as ``state != IDLE``, a decode of three
+state flops, and both status synchronizers sample it directly. The encoding
+changes two bits from ``HOLD`` to ``RUN`` and three from ``SETTLE`` to
+``COLLECT``, so the decode can pulse low for a moment in mid-run. A
+synchronizer that catches the pulse shows a running BIST as idle in
+``STATUS`` or ``BIST_STATUS`` for one read. The crossing check reports it as
+logic ahead of ``u_ahb.u_sync.stage[0][1]`` and ``u_tap.u_sync.stage[0][2]``
+that joins ``u_bist.state[0]`` to ``u_bist.state[2]``.
+
+The fix is to drive ``active`` from a flop. ``bist_hold`` already is one,
+set when the state leaves ``IDLE`` and cleared when it returns, so
+``assign active = bist_hold;`` keeps the behaviour exactly. The entry's
+source then becomes ``u_ctrl.u_bist.bist_hold``. We tried this on a copy of
+the routed top with the two synchronizer inputs moved onto the
+``bist_hold`` flop, and every crossing entry passed.
+
+What the check leaves out
+=========================
+
+The crossing check judges structure only. It does not show that a held word
+is steady while it is sampled, that a pulse is wide enough, or how the
+crossings behave when one side is reset. Those rest on the testbench's bus,
+reset and BIST runs. The two entries with scheme other are taken on their
+reasons alone.
