@@ -23,10 +23,7 @@ reason = "TAP reset, asserted at once and released after two tck edges by opc_rs
 
 # The slave's state and response flops take hresetn itself as a synchronous
 # clear, so that an address phase in the first hclk cycle after its release is
-# taken. Their next state in reset (IDLE, HREADYOUT high, HRESP OKAY) is the
-# one they load out of reset while no transfer is presented, which the bus
-# guarantees around its own reset, so a release close to an hclk edge cannot
-# upset them.
+# taken.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
@@ -80,6 +77,9 @@ to = ["u_ctrl.u_ahb.u_sync.stage", "u_ctrl.u_tap.u_sync.stage"]
 stages = 2
 reason = "status levels (core ready, table loaded, BIST done) for STATUS and the TAP's BIST_STATUS register, each steady for many cycles between changes"
 
+# The busy level is still a decode of three state flops, which the check
+# refuses because it can glitch. Once active comes from the bist_hold flop,
+# the source here becomes u_ctrl.u_bist.bist_hold.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.u_bist.state"]
