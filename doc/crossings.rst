@@ -67,11 +67,11 @@ Register names are those of the final netlist, below ``u_ctrl``.
      - clk to hclk, tck
      - synchronizer, 2 stages
      - Status levels that stay put for many cycles between changes
-   * - BIST busy (``u_bist.state``)
+   * - BIST busy (``u_bist.bist_hold``)
      - ``u_ahb.u_sync``, ``u_tap.u_sync``
      - clk to hclk, tck
      - synchronizer, 2 stages
-     - Not yet safe, see below
+     - A flop, set when a run leaves idle and cleared when it returns
    * - ``u_bist.pass``
      - ``u_ahb.ahb_hrdata`` (``STATUS``)
      - clk to hclk
@@ -137,24 +137,18 @@ capture mode, with scheme other, since the tester drives ``hresetn`` like
 any other input and holds it steady through the capture pulses. Shift is
 not searched, because it only moves the chains.
 
-Open fault: the BIST busy level
-===============================
+The BIST busy level
+===================
 
-``opc_bist_ctrl`` drives ``active`` as ``state != IDLE``, a decode of three
-state flops, and both status synchronizers sample it directly. The encoding
+``opc_bist_ctrl`` first drove ``active`` as ``state != IDLE``, a decode of
+three state flops, straight into both status synchronizers. The encoding
 changes two bits from ``HOLD`` to ``RUN`` and three from ``SETTLE`` to
-``COLLECT``, so the decode can pulse low for a moment in mid-run. A
-synchronizer that catches the pulse shows a running BIST as idle in
-``STATUS`` or ``BIST_STATUS`` for one read. The crossing check reports it as
-logic ahead of ``u_ahb.u_sync.stage[0][1]`` and ``u_tap.u_sync.stage[0][2]``
-that joins ``u_bist.state[0]`` to ``u_bist.state[2]``.
-
-The fix is to drive ``active`` from a flop. ``bist_hold`` already is one,
-set when the state leaves ``IDLE`` and cleared when it returns, so
-``assign active = bist_hold;`` keeps the behaviour exactly. The entry's
-source then becomes ``u_ctrl.u_bist.bist_hold``. We tried this on a copy of
-the routed top with the two synchronizer inputs moved onto the
-``bist_hold`` flop, and every crossing entry passed.
+``COLLECT``, so the decode could pulse low for a moment in mid-run and show a
+running BIST as idle in ``STATUS`` or ``BIST_STATUS`` for one read. The
+crossing check refused it as logic ahead of ``u_ahb.u_sync.stage[0][1]`` and
+``u_tap.u_sync.stage[0][2]``. ``active`` now comes from the ``bist_hold``
+flop, which is set when the state leaves ``IDLE`` and cleared when it
+returns, so the behaviour is the same and the synchronizers see one flop.
 
 What the check leaves out
 =========================

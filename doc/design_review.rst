@@ -226,3 +226,11 @@ their plusargs, as the testbench and sign-off name them.
        ``RET_STAGES`` of 2), with ``TBL_RD_LAT`` moved from 6 to 8; the
        layout places each stage at its share of the long axis.
      - Run record R5, the top's routed timing
+   * - 27
+     - The BIST busy level reached the AHB-Lite and TAP status synchronizers
+       as a decode of three state flops, which can glitch while several state
+       bits change.
+     - serious
+     - ``active`` comes from the ``bist_hold`` flop, which has the same value
+       in every reachable state.
+     - The top's crossing check; ``test=bist``, ``test=bist_traffic``

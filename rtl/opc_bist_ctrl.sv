@@ -143,7 +143,9 @@ module opc_bist_ctrl
     end
   end
 
-  assign active = (state != IDLE);
+  // Busy goes to two synchronizers, so it must come from a flop and never a
+  // state decode, which can glitch as several state bits change
+  assign active = bist_hold;
   assign started = start;
 
   always_ff @(posedge clk) begin

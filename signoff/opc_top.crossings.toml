@@ -77,12 +77,9 @@ to = ["u_ctrl.u_ahb.u_sync.stage", "u_ctrl.u_tap.u_sync.stage"]
 stages = 2
 reason = "status levels (core ready, table loaded, BIST done) for STATUS and the TAP's BIST_STATUS register, each steady for many cycles between changes"
 
-# The busy level is still a decode of three state flops, which the check
-# refuses because it can glitch. Once active comes from the bist_hold flop,
-# the source here becomes u_ctrl.u_bist.bist_hold.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.u_bist.state"]
+from = ["u_ctrl.u_bist.bist_hold"]
 to = ["u_ctrl.u_ahb.u_sync.stage", "u_ctrl.u_tap.u_sync.stage"]
 stages = 2
 reason = "BIST busy level for STATUS and BIST_STATUS"
