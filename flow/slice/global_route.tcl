@@ -47,8 +47,14 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold repair sizes its buffers for delay, not for the load behind them, and
 # one that took over a macro's write-mask net left a 0.35 ns edge at SS. Slew
 # is therefore repaired after it, with some margin for the detailed routes,
-# and hold is padded again where the larger driver took it.
+# and hold is padded again where the larger driver took it. The test pins
+# are freed for this pass, because a net held constant shows no edge, and
+# the scan enable's tree still switches in shift.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
