@@ -3,12 +3,15 @@
 set design opc_top
 set slices 8
 
-# Floorplan
+# Floorplan. The north strip carries every east-west bus on its horizontal
+# layers. With both broadcast and return stages it was raised from 24 to
+# 30 um, which took global routing from 2,000 to 4,000 tracks of overflow
+# around the middle of the row down to 450.
 set site asap7sc7p5t
 set core_margin 0.540
 set west_end_width 40.0
 set south_strip_height 6.0
-set north_strip_height 24.0
+set north_strip_height 30.0
 set east_end_width 2.0
 set slice_gap 4.0
 set slice_halo 2.0
@@ -87,3 +90,4 @@ set setup_margin 15
 set hold_margin 8
 set routed_setup_margin 5
 set routed_hold_margin 5
+set routed_area_per_period 20

@@ -82,28 +82,45 @@ foreach name $slice_order {
   incr index
 }
 
-# Whether every cell that reads the instance's outputs is in the group
-proc read_only_by {inst group} {
+# Whether the instance only reshapes signals of registers outside the
+# group and also feeds logic outside it
+proc outside_only {inst group sequential} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        if {[$driver isOutputSignal] && ([$source getGroup] eq $group
+            || ![regexp $sequential [[$source getMaster] getName]])} {
+          return 0
+        }
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
-        return 0
+        return 1
       }
     }
   }
-  return 1
+  return 0
 }
 
 # Fences. Only registers keep their module's name in the flat netlist, so
 # a fence takes the named registers and then the gates that feed them,
 # traced back to other registers, ports and slices. Left free, the control
 # block's gates went east of the west end, and twice as many nets had to
-# leave it as its strips can carry. A gate that also feeds logic outside
-# stays free: the inverted core reset, shared with the gate of wb_ready,
-# once sat in the fence and sent wb_ready 1,000 um round.
+# leave it as its strips can carry. A gate that only reshapes registers
+# from outside and feeds logic outside too stays free: the inverted core
+# reset, shared with the gate of wb_ready, sat in the fence and sent
+# wb_ready 1,000 um round. Freeing every gate with loads outside cost the
+# west end's edge five times its tracks.
 proc fence {block name box patterns sequential} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -129,7 +146,7 @@ proc fence {block name box patterns sequential} {
         set source [$driver getInst]
         set master [$source getMaster]
         if {![$driver isOutputSignal] || [$source getGroup] ne "NULL" || [$master isBlock]
-            || [regexp $sequential [$master getName]] || ![read_only_by $source $group]} {
+            || [regexp $sequential [$master getName]] || [outside_only $source $group $sequential]} {
           continue
         }
         $group addInst $source

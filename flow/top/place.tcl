@@ -83,16 +83,17 @@ hold_in_strip $block return_first $row_middle east {^u_return\.stage\\?\[1\\?\]}
 hold_in_strip $block return_last $half_way east {^u_return\.stage\\?\[2\\?\]} $strip_y0 $stage_y1
 
 # The core reset synchronizer gates iss_ready and wb_ready on their way
-# out, with only the output budget left, so it stands by those two pins
+# out, with only the output budget left, and its own input from rst_n is
+# bounded at one period from the pin. It stands among those three pins
 # rather than wherever its other loads pull it. The stages keep out of
 # the band along the north edge that it takes.
-set ready_x {}
-foreach name {iss_ready wb_ready} {
+set reset_x {}
+foreach name {rst_n iss_ready wb_ready} {
   set box [[$block findBTerm $name] getBBox]
-  lappend ready_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  lappend reset_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
-set ready_middle [expr {([lindex $ready_x 0] + [lindex $ready_x 1]) / 2}]
-hold_in_strip $block core_reset $ready_middle centre {^u_rst_sync\.} [expr {$strip_y1 - $ready_band}] $strip_y1
+set reset_middle [expr {([join $reset_x +]) / [llength $reset_x]}]
+hold_in_strip $block core_reset $reset_middle centre {^u_rst_sync\.} [expr {$strip_y1 - $ready_band}] $strip_y1
 
 # Global placement
 global_placement -timing_driven -density $place_density
@@ -209,9 +210,7 @@ dict for {chain net} $chain_end {
 global_connect
 
 # Port buffers. Those of the south ports settle in the strip under the
-# slices, next to their pins. Setup repair took out 48 of them on the
-# AHB-Lite inputs, so repairs are told to keep them.
-set_opt_config -keep_port_buffers 1
+# slices, next to their pins.
 buffer_ports -inputs -outputs
 
 # The inputs under case analysis get theirs by hand, since buffer_ports
@@ -221,6 +220,23 @@ foreach name {test_mode scan_en} {
   set pin [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   insert_buffer -buffer_cell $port_buffer -net $name -location $pin \
     -buffer_name ${name}_port -net_name ${name}_buffered
+}
+
+# Setup repair took out 48 port buffers on the AHB-Lite inputs, so every
+# buffer at a port is left as it is. Telling the repairs to keep port
+# buffers instead also pinned the input buffers to their pins, which
+# crowded the west end's edge with five times its tracks.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
 }
 detailed_placement
 

@@ -19,8 +19,11 @@ check_placement -verbose
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/5_3_route_drc.rpt -verbose 1
 
-# Setup and hold repair on extracted wires, routed again after each round
+# Setup and hold repair on extracted wires, routed again after each round.
+# The top has over four times its cell area free, so a picosecond is
+# priced higher than the default, which stopped 21 ps short.
 set_dont_use $::env(TOP_DONT_USE)
+set_opt_config -area_per_period $routed_area_per_period
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules" \
   -route_args "-output_drc $out/5_3_route_drc.rpt"
