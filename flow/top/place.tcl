@@ -87,12 +87,12 @@ hold_in_strip $block return_last $half_way east {^u_return\.stage\\?\[2\\?\]} $s
 # bounded at one period from the pin. It stands among those three pins
 # rather than wherever its other loads pull it. The stages keep out of
 # the band along the north edge that it takes.
-set reset_x {}
+set reset_x 0.0
 foreach name {rst_n iss_ready wb_ready} {
   set box [[$block findBTerm $name] getBBox]
-  lappend reset_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set reset_x [expr {$reset_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
 }
-set reset_middle [expr {([join $reset_x +]) / [llength $reset_x]}]
+set reset_middle [expr {$reset_x / 3}]
 hold_in_strip $block core_reset $reset_middle centre {^u_rst_sync\.} [expr {$strip_y1 - $ready_band}] $strip_y1
 
 # Global placement
