@@ -23,7 +23,7 @@ TOP_DONT_USE := $(filter-out DFFASRHQN* DFFL*,$(DONT_USE))
 export TOP_OUT := $(TOP)
 export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_LIB_TT TOP_SLICE_LIB_FF TOP_DONT_USE PYTHON
 
-.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-final \
+.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-eco top-final \
 	top-gds top-views top-route-timing
 
 top: top-final top-gds top-views top-route-timing
@@ -35,6 +35,7 @@ top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/5_1_cts.odb
 top-grt: $(TOP)/5_2_grt.odb
 top-route: $(TOP)/5_3_route.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.odb
 
 # Synthesis
@@ -118,8 +119,22 @@ $(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) flow/top/route.tcl FORCE
 $(TOP)/5_3_route.odb: $(TOP)/route.sum
 	$(call layout,flow/top/route.tcl,$(TOP)/5_3_route.log)
 
+# Routed ECO, each step in a session of one corner: the late endpoints at
+# the slow corner, their spare hold buffers taken out at the fast corner,
+# then setup repair at the slow corner
+TOP_ECO := flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
+
+$(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+	$(TOP_ECO) FORCE
+	$(content_sum)
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco.sum
+	$(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths.log)
+	$(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold.log)
+	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)
+
 # Final database, netlist and timing on extracted wires
-$(TOP)/final.sum: $(TOP)/5_3_route.odb $(TOP_CONFIG) flow/top/finish.tcl flow/top/report.tcl FORCE
+$(TOP)/final.sum: $(TOP)/5_4_eco.odb $(TOP_CONFIG) flow/top/finish.tcl flow/top/report.tcl FORCE
 	$(content_sum)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum

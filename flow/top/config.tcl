@@ -91,3 +91,8 @@ set hold_margin 8
 set routed_setup_margin 5
 set routed_hold_margin 5
 set routed_area_per_period 20
+
+# Routed ECO, in ps: setup endpoints under the aim at the slow corner give
+# up hold buffers down to the margin at the fast corner
+set eco_setup_aim 10
+set eco_hold_margin 15

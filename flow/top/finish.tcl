@@ -4,7 +4,7 @@ source $::env(TOP_CONFIG)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
-read_db $out/5_3_route.odb
+read_db $out/5_4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,26 @@
+# Endpoints of the routed top that meet setup at the slow corner by less
+# than the ECO's aim, found in a session with that corner alone
+
+source $::env(TOP_CONFIG)
+set out $::env(TOP_OUT)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
+  read_liberty $lib
+}
+read_db $out/5_3_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+
+set table [open $out/eco_endpoints.tsv w]
+puts $table "endpoint\tsetup_slack"
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_aim] {
+  puts $table "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+}
+close $table

@@ -1,0 +1,28 @@
+# Routed ECO, second step: setup repair at the slow corner alone on the
+# extracted wires, with hold left to the fast corner's step before it
+
+source $::env(TOP_CONFIG)
+set out $::env(TOP_OUT)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
+  read_liberty $lib
+}
+read_db $out/5_4_eco_hold.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_opt_config -area_per_period $routed_area_per_period
+repair_routed_timing -skip_hold -all_gains -setup_margin $routed_setup_margin \
+  -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules" \
+  -route_args "-output_drc $out/5_4_eco_drc.rpt"
+
+write_db $out/5_4_eco.odb
+write_def $out/5_4_eco.def
