@@ -90,13 +90,15 @@ inside a block. The final repair resized two cells and added two buffers
 utilization is unchanged.
 
 The whole run (``signoff run signoff/opc_slice.toml -j 8 --record``, about
-17 minutes) passed every check, gatesim included, since the testbench now
-judges each output only once the core reset has reached it. Its verdict is
-FAIL all the same, because the pending rows for the slew, gatesim and the
-missing record no longer have anything under them, and sign-off refuses a
-row under which nothing fails. Once those rows are gone the same run gives
-SIGNOFF PASS. Its figures are in ``runs/signoff.csv`` and a short excerpt is
-in ``runs/excerpts/opc_slice_signoff.txt``.
+17 minutes, on commit 3eec4c4) passed every check, gatesim included, since
+the testbench now judges each output only once the core reset has reached
+it. Its verdict was FAIL all the same, because the pending rows for the slew,
+gatesim and the missing record no longer had anything under them, and
+sign-off refuses a row under which nothing fails. Its figures are in
+``runs/signoff.csv``. With those rows removed, the next whole run on the same
+layout (commit 99324f9, without ``--record``) gave SIGNOFF PASS, and its
+figures match the recorded ones. A short excerpt of it is in
+``runs/excerpts/opc_slice_signoff.txt``.
 
 What was not checked
 ====================
@@ -105,5 +107,4 @@ The DRC deck ran on 36 of the die's 144 windows, as in R4, and the macros
 have no layout, so DRC and LVS take them as their LEF pins. Equivalence
 compares the netlists with ``scan_en`` low and leaves out the scan outputs.
 The macros have typical views only, so their paths, their share of the
-power and the drop are estimates. The slice has not yet been run with the
-three rows removed, which takes another whole run.
+power and the drop are estimates.
