@@ -87,3 +87,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      -
      - `The routed top and its power-grid trial <r5_routed_top.rst>`_
+   * - R6
+     - bbe7214
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +15.0 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 62.09% utilization
+     - `Slew after the last hold repair, and a whole run <r6_slice.rst>`_
