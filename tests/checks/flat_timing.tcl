@@ -20,6 +20,11 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
+# Port budgets count from the mean clock arrival at the registers, which
+# the constraints find only once they are told that the tree is built.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 # The macros have a typical view only, so they take twice the standard
 # derate, as the slice's own constraints give them.

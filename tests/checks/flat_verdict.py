@@ -16,18 +16,19 @@ def main():
     args = parser.parse_args()
 
     ok = True
+    judged = True
     for path in args.logs:
         try:
             with open(path) as handle:
                 text = handle.read()
         except OSError as error:
             print(f"flat timing: CANNOT RUN: {error}")
-            ok = False
+            judged = False
             continue
         results = [RESULT.match(line) for line in text.splitlines() if RESULT.match(line)]
         if len(results) != 1:
             print(f"flat timing: CANNOT RUN: no result in {path}")
-            ok = False
+            judged = False
             continue
         mode, corner, setup, hold = results[0].groups()
         setup, hold = float(setup), float(hold)
@@ -37,8 +38,10 @@ def main():
         ok &= verdict == "pass"
         print(f"flat timing {mode} {corner}: setup {setup:.1f} ps, hold {hold:.1f} ps "
               f"({args.parasitics}{note}): {verdict}")
-    return ok
+    if not judged:
+        return 2
+    return 0 if ok else 1
 
 
 if __name__ == "__main__":
-    sys.exit(0 if main() else 1)
+    sys.exit(main())
