@@ -30,19 +30,19 @@ OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xpro
 	slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
 	shift-power-opc_slice shift-power-opc_top
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad slvt-bad chains-bad utilization-bad \
-	shift-power-bad
+	shift-power-bad own-check-bad
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
+.PHONY: own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
 	scan-flush xprop slvt chains utilization shift-power
 
+# A miss of a check whose key signoff/pending lists leaves it open, not
+# failed. A check that can't run fails either way.
+OWN_CHECK_SECONDS ?= 3600
+
 own-checks:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@status=0; $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" --seconds $(OWN_CHECK_SECONDS) \
+		--logs $(CHECKS)/logs $(OWN_CHECKS) || status=$$?; \
+	test $$status -eq 0 -o $$status -eq 3
 
 own-checks-bad:
 	@passed=0; failed=0; \
@@ -53,14 +53,47 @@ own-checks-bad:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The lists, for CI to run each as a step of its own
+own-check-names:
+	@echo $(OWN_CHECKS)
+
+own-check-bad-names:
+	@echo $(OWN_CHECKS_BAD)
+
+# The runner must keep a listed miss open, and fail a miss that is not
+# listed and a listed check that can't run.
+slvt-case-miss:
+	@$(PYTHON) tests/checks/slvt_share.py --level slvt_case --def tests/cases/slvt_bad/bad.def
+
+slvt-case-missing:
+	@$(PYTHON) tests/checks/slvt_share.py --level slvt_case --def tests/cases/own_check_bad/missing.def
+
+own_check_case = $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" --logs $(CHECKS)/own_check_bad \
+	--pending tests/cases/own_check_bad/$(1) $(2) > $(CHECKS)/own_check_bad/$(2)_$(1).log; test $$? -eq $(3)
+
+own-check-bad:
+	@mkdir -p $(CHECKS)/own_check_bad
+	@$(call own_check_case,pending,slvt-case-miss,3)
+	@$(call own_check_case,empty,slvt-case-miss,1)
+	@$(call own_check_case,pending,slvt-case-missing,2)
+	@grep -q 'CANNOT RUN' $(CHECKS)/own_check_bad/slvt-case-missing_pending.log
+	@echo "own check runner keeps the listed miss open and fails the unlisted miss and the listed check that can't run"
+
 # Netlists of the layouts, and cell models from Liberty. The layouts are
 # read as they stand and never rebuilt from here, so a placed level's
 # netlist is written again only when its layout is newer.
 $(CHECKS)/opc_slice/netlist.v $(CHECKS)/opc_top/netlist.v: THREADS = $(CHECK_THREADS)
 
+# A routed level's netlist without its taps, fill and decaps, which have no
+# simulation model. It is replaced only when its content changes.
+PHYSICAL_ONLY := (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*
+logic_only = sed -E '/^ *$(PHYSICAL_ONLY) [^ ]+ \(\);$$/d' $(1) > $(2).new \
+	&& { ! grep -qE '^ *$(PHYSICAL_ONLY) ' $(2).new || { echo "CANNOT RUN: $(1) has a connected physical cell"; exit 1; }; } \
+	&& { cmp -s $(2).new $(2) && rm $(2).new || mv $(2).new $(2); }
+
 $(CHECKS)/opc_slice/netlist.v: tests/checks/write_netlist.tcl FORCE
 	@mkdir -p $(@D)
-	@if [ -n "$(call routed,opc_slice)" ]; then cmp -s $(SLICE)/6_final.v $@ || cp $(SLICE)/6_final.v $@; \
+	@if [ -n "$(call routed,opc_slice)" ]; then $(call logic_only,$(SLICE)/6_final.v,$@); \
 	elif [ ! -f $@ ] || [ ! $(SLICE_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
 		NETLIST_DEF=$(SLICE_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
 		NETLIST_LIBS="$(LIBS_SS) $(MACRO_LIBS)" NETLIST_SPEF=$(@D)/estimated.spef \
@@ -68,7 +101,7 @@ $(CHECKS)/opc_slice/netlist.v: tests/checks/write_netlist.tcl FORCE
 
 $(CHECKS)/opc_top/netlist.v: tests/checks/write_netlist.tcl FORCE
 	@mkdir -p $(@D)
-	@if [ -n "$(call routed,opc_top)" ]; then cmp -s $(TOP)/6_final.v $@ || cp $(TOP)/6_final.v $@; \
+	@if [ -n "$(call routed,opc_top)" ]; then $(call logic_only,$(TOP)/6_final.v,$@); \
 	elif [ ! -f $@ ] || [ ! $(TOP_DEF) -ot $@ ] || [ $< -nt $@ ]; then \
 		NETLIST_DEF=$(TOP_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
 		NETLIST_LIBS="$(LIBS_SS) $(TOP_SLICE_LIB)" NETLIST_SPEF=$(@D)/estimated.spef \

@@ -8,6 +8,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
+open_checks=()
 
 step() {
   local name=$1
@@ -25,7 +26,33 @@ step() {
   fi
 }
 
+# An own check that misses while signoff/pending lists its key is open and
+# does not fail CI. One that can't run fails, listed or not.
+own_step() {
+  local name=$1
+  local start=$SECONDS
+  local status=0
+  echo "== $name: own check"
+  "$PYTHON" tests/checks/own_check.py --logs build/checks/logs "$name" >"$logs/$name.log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+    grep -h 'its row in signoff/pending must go' "$logs/$name.log" | sed 's/^/   | /'
+  elif [ "$status" -eq 3 ]; then
+    open_checks+=("$name")
+    echo "   OPEN ($((SECONDS - start)) s): the check misses, and does not fail CI only because signoff/pending lists it:"
+    grep -h -e ': MISS' -e "own check $name:" "$logs/$name.log" | sed 's/^/   | /'
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+}
+
 threads=${CI_THREADS:-8}
+export CHECK_THREADS=$threads
+PYTHON=${PYTHON:-python3}
 
 step lock signoff lock
 step slice-function signoff run signoff/opc_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_opc_slice
@@ -43,8 +70,28 @@ step routed make routed
 step routed-bad make routed-bad
 step equivalence make THREADS="$threads" eq
 
+# The project's own checks on the routed levels, then their bad cases
+own_checks=$(make -s --no-print-directory own-check-names)
+bad_cases=$(make -s --no-print-directory own-check-bad-names)
+if [ -z "$own_checks" ] || [ -z "$bad_cases" ]; then
+  failed=$((failed + 1))
+  failures+=("own-check-names")
+  echo "== own checks: make gave no list of them"
+fi
+for check in $own_checks; do
+  own_step "$check"
+done
+for check in $bad_cases; do
+  step "$check" make "$check"
+done
+
+for name in "${open_checks[@]}"; do
+  echo "open step: $name (a listed miss)"
+done
 for name in "${failures[@]}"; do
   echo "failed step: $name"
 done
+echo "CI took $((SECONDS / 60)) min"
+echo "${#open_checks[@]} open, listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
