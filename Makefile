@@ -68,3 +68,34 @@ all: slice top
 
 clean:
 	rm -rf $(BUILD)/opc_slice $(BUILD)/opc_top
+
+# Sign-off: both levels built to GDS, a whole sign-off run of the slice and
+# then of the top, and the project's own checks on the routed levels. Every
+# part runs, and the target fails on any FAIL (an open item listed in
+# signoff/pending is not one). The runs take the lock file, because a whole
+# run needs most of the machine and only one may go at a time.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LOCK ?= /tmp/opc-signoff.lock
+SIGNOFF_LEVELS := opc_slice opc_top
+SIGNOFF_OPTIONS ?=
+
+# The line that runs sign-off must not name the make variable of recursion,
+# which would have make -n start whole runs instead of printing them.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) slice
+	$(MAKE) --no-print-directory THREADS=$(THREADS) top
+	@mkdir -p $(BUILD)/signoff
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) \
+			2>&1 | tee $(BUILD)/signoff/$$level.log; \
+		[ "$${PIPESTATUS[0]}" -eq 0 ] || failed=1; \
+	done; \
+	CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
+		--seconds $(OWN_CHECK_SECONDS) --logs $(CHECKS)/logs $(OWN_CHECKS) 2>&1 | tee $(BUILD)/signoff/own_checks.log; \
+	status=$${PIPESTATUS[0]}; [ "$$status" -eq 0 ] || [ "$$status" -eq 3 ] || failed=1; \
+	echo "== verdicts"; \
+	for level in $(SIGNOFF_LEVELS); do tail -n 1 $(BUILD)/signoff/$$level.log; done; \
+	echo "own checks: $$(tail -n 1 $(BUILD)/signoff/own_checks.log)"; \
+	test $$failed -eq 0
