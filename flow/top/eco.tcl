@@ -35,7 +35,11 @@ set removed 0
 set touched {}
 while {[gets $table line] >= 0} {
   set endpoint [lindex [split $line \t] 0]
-  set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  set target [get_pins -quiet $endpoint]
+  if {[llength $target] == 0} {
+    set target [get_ports $endpoint]
+  }
+  set path [find_timing_paths -path_delay min -to $target]
   if {$path eq ""} {
     continue
   }
