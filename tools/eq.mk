@@ -6,7 +6,7 @@ EQ_BUDGET_S ?= 540
 
 # Last database of each level's flow
 SLICE_EQ_DB ?= $(BUILD)/opc_slice/6_final.odb
-TOP_EQ_DB ?= $(BUILD)/opc_top/5_place.odb
+TOP_EQ_DB ?= $(BUILD)/opc_top/6_final.odb
 
 # eqcheck refuses a path through a symbolic link, and build/ may be one, so
 # each run goes into the real folder with its inputs in in/ below it.
