@@ -98,3 +98,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 62.09% utilization
      - `Slew after the last hold repair, and a whole run <r6_slice.rst>`_
+   * - R7
+     - b8bb392
+     - opc_top
+     - GDS, whole sign-off
+     - +0.6 (sign-off)
+     - 0
+     - +5.8
+     - 381
+     - 0
+     - 75.2% utilization with the slices
+     - `The top's long-axis stages, ECO and whole run <r7_top.rst>`_

@@ -12,47 +12,47 @@ with scan, memory BIST of all 72 macros, a TAP and an AHB-Lite slave.
 
 ![Routed top level](doc/img/opc_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS at 1.2 GHz on their
-designed floorplans, with the hand-off views built by make. The routed slice
-meets setup and hold in every mode at the slow and fast corners; its whole
-sign-off run passed 25 checks and left three open (one buffer's slew, the
-netlist runs at power-up, the record). The routed top misses setup by
-258.7 ps at the slow corner on the broadcast and table read-back stages that
-cross the long axis in one register stage, which needs a second stage in the
-RTL; its first whole sign-off run is not complete. Every open item is in
-`signoff/pending`. Figures come from the runs named in the table (records in
-`runs/`, with the commit of each run in `runs/README.rst`); the testbench,
-coverage, mutants and placed-check figures were reproduced by the CI sequence
-on a clean clone at commit 21c77c8. Short sign-off report excerpts of both
-levels are in `runs/excerpts/`.
+**Status: the slice is signed off (SIGNOFF PASS); the top is open.** RTL
+freeze is declared at commit 8a62fc4: from there on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit
+message. Both levels are routed to GDS at 1.2 GHz with the hand-off views
+built by make. The slice's whole sign-off run passes every check (run R6).
+The top's whole run (R7) meets setup and hold in every mode and corner, IR,
+DRC, LVS, crossings, the gate-level testbench and the levels check, and fails
+only on two slew items that `signoff/pending` now lists: 51 clock pins of the
+fabric clock's tree at 74.8 ps against 60 at TT, and 123 data pins at SS
+(worst 0.352 ns against 0.32). The project's own flat timing across both
+levels is open too (-10.1 ps setup and -41.7 ps hold at ports, from how port
+budgets are counted flat). Figures come from the runs named in the table
+(records in `runs/`, with the commit of each run in `runs/README.rst`), and
+short sign-off report excerpts are in `runs/excerpts/`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| FP32 throughput, 256 instructions | 256 cycles | 256 | testbench workload run, R4 |
-| FP64 throughput, 256 instructions | 511 cycles | 511 | testbench workload run, R4 |
-| SFU throughput, 256 instructions | 1,021 cycles | 1,021 | testbench workload run, R4 |
-| Latency, no bank conflict | 8 cycles | 7 | testbench workload run, R4 |
-| Latency, pairs over two cadences | 9 cycles | 8 | testbench workload run, R4 |
-| BIST of all 72 macros, RTL | 5,000 cycles | 3,353 | testbench bist run, R4 |
-| BIST on the final netlists | 5,000 cycles | not passed: netlist runs fail at power-up | R4 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, control draw passed | top function checks |
-| Coverage, lines and branches | 90% | passed | top function checks |
-| Placed setup slack, slice / top | -42 ps | +42.7 / +17.6 ps | R3 |
-| Routed setup slack, slice, SS | 0 ps | +9.8 ps | R4 |
-| Routed hold slack, slice, FF | 0 ps | +7.2 ps | R4 |
-| Routed setup slack, top, SS | 0 ps | -258.7 ps (open) | R5 |
-| Routed hold slack, top, FF | 0 ps | +4.2 ps | R5 |
-| Router violations, slice / top | 0 | 0 / 0 | R4, R5 |
-| Slice utilization, routed | 62% | 62.09% | R4 |
+| FP32 throughput, 256 instructions | 256 cycles | 256 | testbench workload run, R6 |
+| FP64 throughput, 256 instructions | 511 cycles | 511 | testbench workload run, R6 |
+| SFU throughput, 256 instructions | 1,021 cycles | 1,021 | testbench workload run, R6 |
+| Latency, no bank conflict | 8 cycles | 7 | testbench workload run, R6 |
+| Latency, pairs over two cadences | 9 cycles | 8 | testbench workload run, R6 |
+| BIST of all 72 macros, RTL | 5,000 cycles | 3,353 | testbench bist run, R6 |
+| BIST on the final netlists | 5,000 cycles | 3,353 on the synthesized and routed netlists of both levels | gate-level runs, `runs/excerpts/gatesim.txt` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, control 19 of 20 | R7 |
+| Coverage, lines and branches | 90% | 99.8% and 99.1% | R7 |
+| Routed setup slack, slice / top, sign-off | 0 ps | +15.0 / +0.6 ps | R6, R7 |
+| Routed hold slack, slice / top, sign-off | 0 ps | +8.5 / +5.8 ps | R6, R7 |
+| Clock slew, top | 60 ps | 74.8 ps at TT (open) | R7 |
+| Data slew, top | 0.32 ns | 0.352 ns at SS, 123 pins (open) | R7 |
+| Router violations and DRC, slice / top | 0 | 0 / 0 | R6, R7 |
+| Slice utilization, routed | 62% | 62.09% | R6 |
+| Static IR drop, slice / top | 0.4% / 2.0% | 0.189% / 1.20% | R6, R7 |
+| Power, slice / top, FP64 window | | 61.6 / 518.7 mW | R6, R7 |
 | Widest plain channel, slice | 12 um | 8.0 um | own check, R4 |
 | SLVT share | 25% a level | 0% at both levels | own check |
-| Static IR drop, slice | 0.4% | 0.188% | R4 |
-| Static IR drop, top | 2.0% | 1.08% VDD, 1.27% VSS | R5 |
 | Scan chains, balance | 2% | 0.07% slice, 0.23% top | own check |
 | Scan stitching wire | 3% | 2.91% slice (routed) | own check |
-| Cells, slice / top own, synthesis | about 110,000 a level | 22,772 / 9,809 | R1, R3 |
+| Cells, synthesis, slice / top own / all levels | about 110,000 a level | 22,763 / 10,302 / 192,356 | R6, R7 |
 
 ## Using it
 
@@ -73,12 +73,15 @@ each placed level, the floorplan, scan, legality and routed-level checks with
 their bad cases, and the equivalence of the last netlists with the RTL. It
 ends with a line `N passed, N failed`. The project's own sign-off scripts
 (scan flush, four-state reset, flat timing, SLVT share, chains, utilization,
-shift power) run with `make own-checks` and their bad cases with
-`make own-checks-bad`; they are not yet part of CI.
+shift power) run as CI steps after the flow, each with its bad case; a
+check whose key `signoff/pending` lists is reported open rather than failed,
+and one that can't run fails. They also run alone with `make own-checks` and
+`make own-checks-bad`.
 
 Other targets: `make slice` and `make top` build each level, `make
-slice-timing top-timing` report placed timing per mode, and `signoff run
-signoff/opc_slice.toml` (then `opc_top.toml`) runs the sign-off.
+slice-timing top-timing` report placed timing per mode, and `make signoff`
+rebuilds both levels to GDS and runs the whole sign-off of the slice, then the
+top, then the project's own checks. Only SIGNOFF PASS counts as signed off.
 
 ## Where things are
 
