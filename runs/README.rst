@@ -108,4 +108,4 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 381
      - 0
      - 75.2% utilization with the slices
-     - `The top's long-axis stages, ECO and whole run <r7_top.rst>`_
+     - `The top with two long-axis stages, to sign-off <r7_top.rst>`_
