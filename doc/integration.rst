@@ -42,7 +42,7 @@ The hand-off views are built at ``LANES = 4``, a 32-lane SIMD.
      .scan_en (scan_en), .test_mode (test_mode)
    );
 
-The outline is about 979 x 143 um, with the issue and writeback pins on the
+The outline is 979.0 x 149.3 um, with the issue and writeback pins on the
 north edge, the operand and special-function pins on the south edge, and
 AHB-Lite, JTAG, scan, clocks and resets on the west edge. The issue pins sit
 at the middle of the north edge and the writeback data pins above the slice

@@ -624,7 +624,7 @@ Top
 
 The top is one row of eight slices along its long axis. Slices sit 4 um
 apart and about 6 um above the south edge, where a strip holds the output
-port buffers. A north strip about 24 um tall holds the issue register,
+port buffers. A north strip 30 um tall holds the issue register,
 pending table, arbiter and collector allocation at its middle, the writeback
 registers above each slice, and the east-west grant and BIST buses on M4 and
 M6. The west end, about 40 um wide, holds the TAP, the AHB-Lite slave, the
@@ -640,10 +640,10 @@ M7.
    * - Width: 40 (west end) + 8 x 113.2 + 7 x 4 + 2 (east end) um and
        margins
      - 979.0 um
-   * - Height: 6 + 111.8 + 24 um and margins
-     - about 143 um
+   * - Height: 6 + 111.8 + 30 um and margins
+     - 149.3 um
    * - Aspect ratio
-     - 979 / 143 = 6.8, about 7:1
+     - 979 / 149.3 = 6.6, about 7:1
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +678,7 @@ only power. A slice has M1 and M2 rails, M5 straps, and M6 straps that are
 its supply pins. Its macros' M4 supply pins join the M5 straps. The top adds
 M7 straps that land on the slices' M6 pins, then M8 and M9 straps, fed from
 bumps on a 50 um grid over the whole top with VDD and VSS alternating in a
-checkerboard. Over the 979 x 145 um outline that is 20 columns of three
+checkerboard. Over the 979 x 149 um outline that is 20 columns of three
 bumps, 60 in all, half of them VDD. We take each bump's pad as 25 um square,
 half the pitch. Each bump feeds its own rail's M9 straps where they cross
 its pad footprint (two straps at the 12.5 um strap pitch), so the analysis
