@@ -20,8 +20,9 @@ built by make. The slice's whole sign-off run passes every check (run R6).
 The top's whole run (R7) meets setup and hold in every mode and corner, IR,
 DRC, LVS, crossings, the gate-level testbench and the levels check, and fails
 only on two slew items that `signoff/pending` now lists: 51 clock pins of the
-fabric clock's tree at 74.8 ps against 60 at TT, and 123 data pins at SS
-(worst 0.352 ns against 0.32). The project's own flat timing across both
+fabric clock's tree at 74.8 ps against 60 at TT, and 123 pins of the
+scan-enable tree at SS (worst 0.352 ns against 0.32). It also failed on two
+pending rows that had nothing left under them, which have been removed. The project's own flat timing across both
 levels is open too (-10.1 ps setup and -41.7 ps hold at ports, from how port
 budgets are counted flat). Figures come from the runs named in the table
 (records in `runs/`, with the commit of each run in `runs/README.rst`), and
@@ -46,7 +47,7 @@ layouts were byte for byte those of R6 and R7.
 | Routed setup slack, slice / top, sign-off | 0 ps | +15.0 / +0.6 ps | R6, R7 |
 | Routed hold slack, slice / top, sign-off | 0 ps | +8.5 / +5.8 ps | R6, R7 |
 | Clock slew, top | 60 ps | 74.8 ps at TT (open) | R7 |
-| Data slew, top | 0.32 ns | 0.352 ns at SS, 123 pins (open) | R7 |
+| Data slew, top | 0.32 ns | 0.352 ns at SS, 123 scan-enable pins (open) | R7 |
 | Router violations and DRC, slice / top | 0 | 0 / 0 | R6, R7 |
 | Slice utilization, routed | 62% | 62.09% | R6 |
 | Static IR drop, slice / top | 0.4% / 2.0% | 0.189% / 1.20% | R6, R7 |
