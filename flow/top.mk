@@ -3,6 +3,7 @@
 
 TOP := $(BUILD)/opc_top
 TOP_CONFIG := flow/top/config.tcl
+TOP_READ := flow/top/read_cells.tcl
 
 TOP_RTL ?= rtl/opc_pkg.sv $(filter-out rtl/opc_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/opc_top_func.sdc
@@ -59,7 +60,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 	cp $(TOP)/synth/synth.v $@
 
 # Floorplan: outline, slices, pins, rows and taps
-$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	flow/top/floorplan.tcl flow/top_pins.py FORCE
 	$(content_sum)
 
@@ -67,7 +68,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,flow/top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 # Power grid
-$(TOP)/power.sum: $(TOP)/2_floorplan.odb $(TOP_CONFIG) flow/top/power.tcl FORCE
+$(TOP)/power.sum: $(TOP)/2_floorplan.odb $(TOP_CONFIG) $(TOP_READ) flow/top/power.tcl FORCE
 	$(content_sum)
 
 $(TOP)/3_power.odb: $(TOP)/power.sum
@@ -79,14 +80,14 @@ top-bumps: $(TOP)/3_power.def flow/top_bumps.py
 	$(PYTHON) flow/top_bumps.py --def $< --config signoff/opc_top.toml
 
 # Scan flop swap
-$(TOP)/scan.sum: $(TOP)/3_power.odb $(TOP_CONFIG) flow/top/scan_swap.tcl FORCE
+$(TOP)/scan.sum: $(TOP)/3_power.odb $(TOP_CONFIG) $(TOP_READ) flow/top/scan_swap.tcl FORCE
 	$(content_sum)
 
 $(TOP)/4_scan.odb: $(TOP)/scan.sum
 	$(call layout,flow/top/scan_swap.tcl,$(TOP)/4_scan.log)
 
 # Placement with scan stitching, timed with the slice's placed views
-$(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+$(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	flow/top/place.tcl flow/top_scan.py FORCE
 	$(content_sum)
 
@@ -98,7 +99,7 @@ $(TOP)/place.def: $(TOP)/5_place.odb
 # Clock tree, then setup and hold repair at both corners and in each mode
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl
 
-$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	flow/top/cts.tcl $(TOP_REPAIR) FORCE
 	$(content_sum)
 
@@ -106,14 +107,14 @@ $(TOP)/5_1_cts.odb: $(TOP)/cts.sum
 	$(call layout,flow/top/cts.tcl,$(TOP)/5_1_cts.log)
 
 # Global route, repaired on its wires
-$(TOP)/grt.sum: $(TOP)/5_1_cts.odb $(TOP_CONFIG) flow/top/global_route.tcl $(TOP_REPAIR) FORCE
+$(TOP)/grt.sum: $(TOP)/5_1_cts.odb $(TOP_CONFIG) $(TOP_READ) flow/top/global_route.tcl $(TOP_REPAIR) FORCE
 	$(content_sum)
 
 $(TOP)/5_2_grt.odb: $(TOP)/grt.sum
 	$(call layout,flow/top/global_route.tcl,$(TOP)/5_2_grt.log)
 
 # Fill and detailed route
-$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) flow/top/route.tcl FORCE
+$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tcl FORCE
 	$(content_sum)
 
 $(TOP)/5_3_route.odb: $(TOP)/route.sum
@@ -124,7 +125,7 @@ $(TOP)/5_3_route.odb: $(TOP)/route.sum
 # then setup repair at the slow corner
 TOP_ECO := flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
-$(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+$(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	$(TOP_ECO) FORCE
 	$(content_sum)
 
@@ -134,7 +135,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
 	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)
 
 # Final database, netlist and timing on extracted wires
-$(TOP)/final.sum: $(TOP)/5_4_eco.odb $(TOP_CONFIG) flow/top/finish.tcl flow/top/report.tcl FORCE
+$(TOP)/final.sum: $(TOP)/5_4_eco.odb $(TOP_CONFIG) $(TOP_READ) flow/top/finish.tcl flow/top/report.tcl FORCE
 	$(content_sum)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum
@@ -167,7 +168,7 @@ $(TOP)/views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP)/opc_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_CONFIG)
+$(TOP)/opc_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_CONFIG) $(TOP_READ)
 	$(call layout,flow/top/abstract.tcl,$(TOP)/abstract.log)
 
 $(TOP)/opc_top.v: $(TOP)/6_final.v
@@ -176,7 +177,7 @@ $(TOP)/opc_top.v: $(TOP)/6_final.v
 $(TOP)/opc_top_%.spef: $(TOP)/opc_top_%.lib
 	@test -f $@
 
-$(TOP)/opc_top_%.lib: $(TOP)/6_final.odb $(TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl $(TOP_CONFIG)
+$(TOP)/opc_top_%.lib: $(TOP)/6_final.odb $(TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl $(TOP_CONFIG) $(TOP_READ)
 	VIEW_CORNER=$* $(call layout,flow/top/timing_view.tcl,$(TOP)/view_$*.log)
 
 # Each sign-off mode timed on the final top at the slow and fast corners, a
@@ -187,7 +188,7 @@ top-route-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(TOP)/6_fi
 $(TOP)/opc_top_%.sdc: $(TOP)/6_final_%_ss.rpt
 	@test -f $@
 
-$(TOP)/6_final_%.rpt: $(TOP)/6_final.odb $(TOP_SDC_FILES) flow/top/route_timing.tcl
+$(TOP)/6_final_%.rpt: $(TOP)/6_final.odb $(TOP_SDC_FILES) flow/top/route_timing.tcl $(TOP_READ)
 	TOP_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 		$(call layout,flow/top/route_timing.tcl,$(TOP)/route_timing_$*.log)
 
@@ -195,7 +196,7 @@ $(TOP)/6_final_%.rpt: $(TOP)/6_final.odb $(TOP_SDC_FILES) flow/top/route_timing.
 .PHONY: top-timing
 top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/5_place_$(mode).rpt)
 
-$(TOP)/5_place_%.rpt: $(TOP)/5_place.odb constraints/opc_top_%.sdc flow/top/timing.tcl
+$(TOP)/5_place_%.rpt: $(TOP)/5_place.odb constraints/opc_top_%.sdc flow/top/timing.tcl $(TOP_READ)
 	TOP_MODE=$* $(call layout,flow/top/timing.tcl,$(TOP)/timing_$*.log)
 
 # Floorplan and scan targets on the placed top

@@ -3,10 +3,8 @@
 source $::env(TOP_CONFIG)
 set out $::env(TOP_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
+source flow/top/read_cells.tcl
+read_top_lefs
 read_db $out/6_final.odb
 
 write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -1,14 +1,8 @@
 # Cells and slice views at the slow and fast corners, for the stages that
 # repair hold as well as setup
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
+source flow/top/read_cells.tcl
+read_top_lefs
 define_corners slow fast
-foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIBS_FF) $::env(TOP_SLICE_LIB_FF)] {
-  read_liberty -corner fast $lib
-}
+read_top_libs ss -corner slow
+read_top_libs ff -corner fast

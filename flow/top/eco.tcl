@@ -9,13 +9,9 @@ set out $::env(TOP_OUT)
 # with up to eight hold buffers that a session of the fast corner alone,
 # as sign-off runs it, finds 80 ps more than hold needs, and those paths
 # then missed setup at the slow corner by up to 7 ps.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_FF) $::env(TOP_SLICE_LIB_FF)] {
-  read_liberty $lib
-}
+source flow/top/read_cells.tcl
+read_top_lefs
+read_top_libs ff
 read_db $out/5_3_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

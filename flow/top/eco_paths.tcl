@@ -4,13 +4,9 @@
 source $::env(TOP_CONFIG)
 set out $::env(TOP_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
-  read_liberty $lib
-}
+source flow/top/read_cells.tcl
+read_top_lefs
+read_top_libs ss
 read_db $out/5_3_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

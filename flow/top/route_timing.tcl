@@ -6,15 +6,9 @@ set out $::env(TOP_OUT)
 set mode $::env(TOP_MODE)
 set corner $::env(VIEW_CORNER)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
-set cells [dict create ss LIBS_SS tt LIBS_TT ff LIBS_FF]
-set slice [dict create ss TOP_SLICE_LIB tt TOP_SLICE_LIB_TT ff TOP_SLICE_LIB_FF]
-foreach lib [concat $::env([dict get $cells $corner]) $::env([dict get $slice $corner])] {
-  read_liberty $lib
-}
+source flow/top/read_cells.tcl
+read_top_lefs
+read_top_libs $corner
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/opc_top_$mode.sdc

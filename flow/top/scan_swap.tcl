@@ -4,10 +4,8 @@ source $::env(TOP_CONFIG)
 source flow/top/clock_port.tcl
 set out $::env(TOP_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
+source flow/top/read_cells.tcl
+read_top_lefs
 read_db $out/3_power.odb
 
 set db [ord::get_db]

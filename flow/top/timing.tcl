@@ -3,13 +3,9 @@
 set out $::env(TOP_OUT)
 set mode $::env(TOP_MODE)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(TOP_SLICE_LEF)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_SS) $::env(TOP_SLICE_LIB)] {
-  read_liberty $lib
-}
+source flow/top/read_cells.tcl
+read_top_lefs
+read_top_libs ss
 read_db $out/5_place.odb
 read_sdc constraints/opc_top_$mode.sdc
 source $::env(KIT_RC)
