@@ -193,8 +193,9 @@ the placement's wire estimate, and lifting the case analysis on ``scan_en`` arou
 placement's design repair buffers its tree for slew. But those trial runs
 ended 209 to 316 ps short of setup at SS on the long-axis paths (slice 0's
 ``tbl_wdata`` and the return's first stage), and so did a run with both.
-The trials ran on 4 threads against the flow's 6, so part of that spread
-may come from the placement alone. The long-axis paths meet by under a
+The trials ran on 4 threads against the flow's 6, but thread count does
+not explain the spread: clean-clone builds at 3 and 8 threads gave DEFs of
+both levels byte for byte equal to this one. The long-axis paths meet by under a
 picosecond here, and a small change of placement moves them by hundreds of
 picoseconds, so these fixes need a run of their own under make.
 
