@@ -200,5 +200,8 @@ picosecond here, and a small change of placement moves them by hundreds of
 picoseconds, so these fixes need a run of their own under make.
 
 The slices' Liberty views stand in for their insides here, so the top's
-slack leaves out paths within them. Flat timing across both levels was not
-run on this build.
+slack leaves out paths within them. The project's flat timing check, run on
+these routed levels, reads -10.1 ps of setup and -41.7 ps of hold at ports.
+It counts port budgets from the mean clock arrival of every register in both
+levels (482 ps at SS), where sign-off counts the top's own registers (585 ps),
+and it stays open in the pending list until that reference is settled.
