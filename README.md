@@ -27,9 +27,10 @@ levels is open too (-10.1 ps setup and -41.7 ps hold at ports, from how port
 budgets are counted flat). Figures come from the runs named in the table
 (records in `runs/`, with the commit of each run in `runs/README.rst`), and
 short sign-off report excerpts are in `runs/excerpts/`. CI (`make ci`) passed on a
-clean clone at commit 4c435e9 in 29 minutes at eight threads: 35 steps
+clean clone at commit 3aa2acd in 33 minutes at eight threads: 35 steps
 passed, none failed, and flat timing was reported open as listed. Its routed
-layouts were byte for byte those of R6 and R7.
+DEFs, LEF and Liberty views were byte for byte those of R6 and R7 (the GDS
+differs only in its time stamps).
 
 ## Targets and results
 
