@@ -846,7 +846,7 @@ is waiting), switches the macro inputs to the BIST path, clears every fail
 bit, runs, and switches back. The run is March C- over 256 addresses on all
 72 macros at once (register macros skip the addresses with bit 7 set),
 followed by masked-write passes over 128 addresses on the register macros,
-3,328 operation cycles in all. On an idle block a run takes about 3,340 core
+3,328 operation cycles in all. On an idle block a run takes about 3,350 core
 cycles from start to done, against a limit of 5,000.
 
 When the run ends, ``bist_busy`` falls, ``bist_done`` rises, and each macro's

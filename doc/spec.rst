@@ -277,13 +277,40 @@ the results of the reserved function codes 6 and 7.
 The table is a single-port macro shared by the unit and the AHB-Lite path.
 The control block sends a table access only in a cycle in which it cannot
 meet a table read of an instruction already dispatched, and the scheduler
-holds further special-function dispatches while an access waits. An access
-registered at edge v reaches the table at v + 3, and the last table read of
-a special-function instruction dispatched at edge u falls at
-u + 4 + ``SFU_TBL_OFFSET`` + ``LANES``. The access is therefore sent once
-v >= u + 2 + ``SFU_TBL_OFFSET`` + ``LANES``, at most 7 core cycles after the
-last dispatch at ``LANES = 4``. A stream of special-function instructions
-loses only the dispatch slots that the access holds up.
+holds further special-function dispatches from the moment an access is
+requested until it has been sent. Below, an operation "reaches" a macro at
+the edge at which the macro samples it. Every north input of a slice is
+registered at its pins, so anything sent down the test distribution tree
+(section Test distribution) at edge v, the BIST select included, reaches
+every slice's macros at the same edge, v + ``BCAST_STAGES`` + 2 = v + 5.
+
+With ``SFU_TBL_OFFSET`` = 3, the last table read of a special-function
+instruction dispatched at edge u falls at u + 4 + ``SFU_TBL_OFFSET`` +
+``LANES`` = u + 11 at ``LANES = 4``. A table access sent at edge v must
+reach the table after it, so v + 5 > u + 11. The scheduler raises its quiet
+flag once ``QUIET_GAP`` = 4 + ``SFU_TBL_OFFSET`` + ``LANES`` -
+``BCAST_STAGES`` = 8 edges have passed since the last special-function
+dispatch, and the flag takes two more edges to become an access (the
+handshake register and the control block's own register), so the access
+goes out at v >= u + 10, with four edges to spare. A larger
+``BCAST_STAGES`` makes the access arrive later, which is why it shortens the
+gap. An instruction dispatched after the hold reads the table no earlier
+than u' + 4 + ``SFU_TBL_OFFSET`` with u' >= v + 2, well after the access at
+v + 5. A stream of special-function instructions loses only the dispatch
+slots that the access holds up.
+
+The request and the scheduler's answers each pass one register at the west
+node of the tree, because the control block and the scheduler are about
+480 um apart. The scheduler's quiet flag and its idle flag are registered
+from the next state, so each already includes a dispatch or an acceptance at
+the edge that registers it. The control block raises ``tbl_wait`` at edge t,
+the scheduler sees it at t + 1, and the last special-function dispatch that
+can still happen is at t + 1. The flag that includes it reaches the control
+block's own register at t + 3, so the control block waits three cycles
+after raising ``tbl_wait`` before it trusts the flag. A read-back returns
+``TBL_RD_LAT`` = ``BCAST_STAGES`` + ``RET_STAGES`` + 4 = 10 edges after the
+access is sent: the broadcast, the slice's pin register, the macro, the
+slice's read-data register, the return and the control block's own capture.
 
 Argument reduction and table layout
 -----------------------------------
@@ -471,8 +498,8 @@ BIST
 ----
 
 The BIST controller at the top runs March C- on all 72 macros in parallel,
-at the core clock. It broadcasts operation, address, data pattern, mask
-pattern and expected pattern through pipeline registers to each slice. A
+at the core clock. It sends operation, address, data pattern, mask pattern
+and expected pattern down the test distribution tree to every slice. A
 collar in each slice compares the read data against the expected pattern,
 one edge after the read-data register, and keeps a sticky fail bit per
 macro. The register macros have 128 entries, so their collars skip the
@@ -493,9 +520,9 @@ The run's length follows from the two parts. March C- has ten operations an
 address (one write, four read-write pairs and one read), so 256 addresses
 take 2,560 cycles. The mask passes take 6 x 128 = 768 cycles, so the run
 issues 3,328 operations. The hold and drain at the start and the broadcast,
-read and return pipelines at the end (9 edges, with two broadcast and two
-return stages) add about a dozen cycles on an idle block, which gives about
-3,340 cycles from start to done, against the limit of 5,000.
+read and return pipelines at the end (``BCAST_STAGES`` + ``RET_STAGES`` + 5
+= 11 edges) add about two dozen cycles on an idle block, which gives about
+3,350 cycles from start to done, against the limit of 5,000.
 
 A BIST start is taken only when the block is idle. The block lowers
 ``iss_ready`` and ``wb_ready``, drains, switches the macro inputs to the BIST
@@ -506,6 +533,82 @@ result is 72 per-macro pass and fail bits. Two starts that meet are served
 by one run. The macro models read a fault-injection variable from a
 testbench package, so the testbench can show that a broken macro fails and
 that only its own bit is set.
+
+Every slice sees each BIST operation at the same edge and returns its fail
+bits at the same edge, so the controller times the whole run from one
+latency. The BIST start raises ``bist_hold``, which reaches the scheduler
+one edge later, and the controller trusts the scheduler's idle flag only
+from five edges after the hold rose (the round trip through the west node
+and the scheduler's registered ready flags), so a flag left over from
+before the hold is never taken. It then raises the BIST select and sends
+the first operation one edge later, so the select reaches the macros one
+edge ahead of every operation. At the end it samples the fail bits
+``BCAST_STAGES`` + ``RET_STAGES`` + 5 edges after the last read, which is
+the edge at which the last compare of every slice, slice 7's included, has
+reached it, and then drops the select at edge s. The select reaches every
+slice's macros at s + 5. The hold on ``iss_ready`` and ``wb_ready`` drops
+at s + 1 and reaches the scheduler at s + 2, so the first writeback that
+``wb_ready`` allows is accepted at s + 4 and written at its W2, s + 6. A
+table access that waited for the run goes out no earlier than s + 6 and
+reaches the table at s + 11. Were ``BCAST_STAGES`` larger, the controller
+would hold ``bist_hold`` for the difference.
+
+Test distribution
+-----------------
+
+The BIST commands, the table access and the table-valid bit go from the
+control block at the west end to all eight slices, and the fail bits and
+the table read data come back. None of this is on the operand path, so its
+stage count is free, and it is built like a clock tree: a balanced tree of
+register stages with one latency for every slice. No wire between two
+stages is much longer than two slice pitches (235 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Node
+     - Where
+     - Stages
+   * - West
+     - centre of slices 0 to 3, x = 273 um
+     - broadcast stage 1 (root), stages 2 and 3 toward slices 0 to 3;
+       return stage 1 from slices 0 to 3, stage 2, and stage 3 (root)
+   * - Middle
+     - centre of the slice row, x = 509 um
+     - broadcast stage 2 toward the east half; return stage 2 from it
+   * - East
+     - centre of slices 4 to 7, x = 744 um
+     - broadcast stage 3 toward slices 4 to 7; return stage 1 from them
+
+The west half's second stage stands beside its third, only to give both
+halves three stages. Each slice registers the broadcast once more at its
+pins. ``BCAST_STAGES`` and ``RET_STAGES`` are both 3. The longest wires run
+from the control block to the west node (about 250 um), between the nodes
+(235 um) and from a node to the far pins of its outer slices (about 235 um,
+the table pins of slices 3 and 7 and the BIST pins of slices 0 and 4).
+
+The read-back select travels with the broadcast. Each slice returns its
+table read-data register every cycle. The west and east nodes each pick one
+of their four slices with bits 1:0 of the select as it arrived at that node,
+and the root picks one half with bit 2 of the select as it arrived there.
+The select is held steady from the ``TBL_ADDR`` write that sets it until the
+next one, so every copy is steady while a read-back returns, and no
+single-cycle wire runs from the west end to the middle. The fail bits need
+no select. They return through the same stages.
+
+Every control bit of the tree (the BIST select, clear, write and read
+strobes, the table-valid bit and the access strobes) and the four handshake
+registers are reset with the core, so a core reset in mid-run returns every
+slice to the functional path at the first reset edge that reaches the
+tree. Addresses, data and the select have no reset. A read-back cut short by
+a core reset ends as any core-side access that meets a core reset, as the
+interface document's section Resets gives it.
+
+The four handshake levels between the control block and the scheduler
+(``bist_hold`` and ``tbl_wait`` toward the middle, ``core_idle`` and
+``sfu_quiet`` back) pass one register each at the west node, for the same
+reason.
 
 TAP
 ---
@@ -793,7 +896,8 @@ each period for clock-to-Q and the repeated wire along the long axis.
        833 - 580 - 25 - 30 = 198 ps is left for the slice's pin register
    * - North outputs
      - 550 ps
-     - The return path to the control block, registered once at the top
+     - Up to about 235 um of repeated wire to the return's first stage at
+       the west or east node, its 4:1 read-data multiplexer and setup
    * - South outputs
      - 450 ps
      - 450 - 335 = 115 ps for the 6 um strip and the top's port buffer,
