@@ -5,8 +5,11 @@ Design review
 Before design work began, the plan was reviewed against the requirements
 by readers who had no part in writing it. They worked concrete cases through
 it and recomputed its budgets, and reported only faults they could show.
-Rows 1 to 19 are their findings. Rows 20 onwards were found by the project
-on a later reading of the plan and get the same treatment. Every fix is in
+Rows 1 to 19 are their findings. Rows 20 to 27 were found by the project
+on a later reading of the plan and get the same treatment. Rows 28 to 34
+come from the review of the plan's revision at RTL freeze, and rows 35 to 39
+from the review of the specification's change that followed it, each by a
+reader who got only the requirements and the revised text. Every fix is in
 the specification and the interface document. Testbench runs are named by
 their plusargs, as the testbench and sign-off name them.
 
@@ -234,3 +237,117 @@ their plusargs, as the testbench and sign-off name them.
      - ``active`` comes from the ``bist_hold`` flop, which has the same value
        in every reachable state.
      - The top's crossing check; ``test=bist``, ``test=bist_traffic``
+   * - 28
+     - With a stage beside each slice, slice 0's read-back would return in
+       about 7 cycles and slice 7's in about 21, while the read samples at a
+       fixed count, so it would answer OKAY with a stale word.
+     - serious
+     - The broadcast and the return are a balanced tree of three register
+       stages each way, so every slice has one latency, and ``TBL_RD_LAT``
+       is derived from it in the RTL.
+     - Testbench: a read-back of one table entry from every slice
+   * - 29
+     - BIST end and the return to traffic were timed at the controller, so
+       a fault that only the last March element finds in slice 7 could read
+       as a pass, and a writeback right after BIST could be dropped in slice
+       7 only.
+     - serious
+     - One latency for every slice (row 28). The fail-bit sample, the end
+       of the run and the release of ``iss_ready`` and ``wb_ready`` are
+       derived from it.
+     - Testbench: a slice 7 fault that only the last March element detects,
+       and a writeback in the first cycle that ``wb_ready`` allows after
+       BIST
+   * - 30
+     - With table commands reaching slices at different cycles, a one-cycle
+       dispatch gap covers only some slices, and the single-port table sees
+       a command and a special-function read together elsewhere.
+     - serious
+     - One latency for every slice (row 28), and special-function dispatch
+       stays held until the access has been sent, with the gap derived from
+       ``BCAST_STAGES``.
+     - Testbench: a table read and write during a special-function stream,
+       checked in every slice
+   * - 31
+     - The address-phase flops use ``hresetn`` directly while the rest of
+       the slave leaves reset through its synchronizer, so a core-side write
+       in the first cycle after ``hresetn`` rises could end OKAY while the
+       core is still in reset.
+     - serious
+     - None needed if the slave holds ``ahb_hreadyout`` low until its
+       internal reset ends; the test decides.
+     - Testbench: ``rst_n`` held low while ``hresetn`` rises, and a
+       core-side write in the first cycle, expecting ERROR
+   * - 32
+     - The flat check counted port budgets from 482 ps at SS and the top's
+       sign-off from 585 ps, and a Liberty clock pin carries one minimum and
+       one maximum tree path, not a mean, so the integrator would balance
+       to the wrong figure.
+     - serious
+     - The trees are balanced so that the two references agree, and the
+       flat mean at each corner is written as both tree paths of the top's
+       clock pin and stated in the integration notes.
+     - Flat timing at SS and FF, and the script that compares the top's
+       Liberty with the flat mean
+   * - 33
+     - Moving the top's registers about 100 ps earlier takes the free hold
+       margin of the 2,200-bit W0 to W1 paths, which are under 30 um.
+     - minor
+     - Hold is repaired again after the tree change, and the slice's input
+       hold budget allows for the remaining offset.
+     - Hold at FF in the top's sign-off and in the flat check
+   * - 34
+     - The plan's BIST estimate (about 2,600 cycles) was stale against
+       3,353 as built with the masked-write passes.
+     - minor
+     - The plan gives the built figure.
+     - ``test=bist`` (``bist_cycles``)
+   * - 35
+     - The change said both that an access "reaches" the table at v + 4 (the
+       pin register) and that the BIST select reaches the macros at s + 5
+       (the edge the macro samples). Read one way, a write sent at the edge
+       the select drops, or the first March write sent with the select,
+       would be lost in every macro.
+     - serious
+     - The text now counts every arrival at the edge the macro samples
+       (v + 5 for all). The controller sends the first operation one edge
+       after the select, and a table access that waited for a run goes out
+       no earlier than s + 6, both as the RTL already did.
+     - ``test=bist``, ``test=bist_fault``; testbench: a read-back and a
+       table write right after a run
+   * - 36
+     - The stated gap of 8 cycles between the last special-function
+       dispatch and a table access did not follow from the formula as
+       written, because the offset ``SFU_TBL_OFFSET`` was not given.
+     - minor
+     - The text gives ``SFU_TBL_OFFSET`` = 3, ``QUIET_GAP`` = 8, and the two
+       further edges of the handshake, so an access goes out at least 10
+       edges after the last dispatch against the 7 that the table needs.
+     - Testbench: a table read and write during a special-function stream;
+       the exact boundary is not reachable from the ports
+   * - 37
+     - The three-cycle trust of the quiet flag holds only if the flag
+       already includes the dispatch at the edge that registers it, and the
+       BIST start had no stated wait for the idle flag.
+     - minor
+     - Both flags are registered from the next state, which includes that
+       edge's dispatch or acceptance, and the BIST start waits five edges
+       before it trusts the idle flag.
+     - ``test=bist_traffic``, ``test=sfu``
+   * - 38
+     - From a node to the far pins of its outer slices is about 233 um, not
+       225, and the slice's 550 ps north-output budget must also cover the
+       4:1 read-data multiplexer at the node.
+     - minor
+     - The text gives about 235 um and names the multiplexer in the
+       budget row.
+     - The top's timing after placement and routing (run record R8)
+   * - 39
+     - The text did not say which tree stages are reset, so a core reset
+       during a run could leave a slice on the BIST path after the reset,
+       and a read-back cut short by a reset had no stated outcome.
+     - minor
+     - Every control bit of the tree and the handshake registers are reset
+       with the core; data and the select are not. A cut-short read-back
+       ends as any core-side access that meets a core reset.
+     - ``test=reset``, the four-state reset check
