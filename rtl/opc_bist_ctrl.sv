@@ -42,8 +42,18 @@ module opc_bist_ctrl
   // register, the collar's sticky bit, the return stages and our own sample.
   // SETTLE ends one edge early because COLLECT takes the sample.
   localparam int DRAIN = BCAST_STAGES + RET_STAGES + 5;
-  localparam int DRAIN_W = $clog2(DRAIN + 1);
-  localparam logic [DRAIN_W-1:0] DRAIN_START = DRAIN_W'(DRAIN - 2);
+
+  // The scheduler sees bist_hold and answers with core_idle through HANDSHAKE_STAGES each
+  // way, so core_idle is trusted only HOLD_MIN edges after the hold rises, when it can no
+  // longer be left over from before the hold. After a run the first writeback is written
+  // HANDSHAKE_STAGES + 4 edges after the BIST select drops, and the select needs
+  // BCAST_STAGES + 2 to switch every slice back, so RELEASE waits for the difference.
+  localparam int HOLD_MIN = 2 * HANDSHAKE_STAGES + 3;
+  localparam int RELEASE_WAIT = (BCAST_STAGES > HANDSHAKE_STAGES + 3) ? BCAST_STAGES - HANDSHAKE_STAGES - 3 : 0;
+  localparam int COUNT_W = $clog2(DRAIN + HOLD_MIN + RELEASE_WAIT + 1);
+  localparam logic [COUNT_W-1:0] DRAIN_START = COUNT_W'(DRAIN - 2);
+  localparam logic [COUNT_W-1:0] HOLD_START = COUNT_W'(HOLD_MIN - 1);
+  localparam logic [COUNT_W-1:0] RELEASE_START = COUNT_W'(RELEASE_WAIT);
 
   localparam logic [3:0] LAST_ELEMENT = 4'd11;
 
@@ -65,7 +75,7 @@ module opc_bist_ctrl
   logic [3:0]         element;
   logic [7:0]         address;
   logic               second;
-  logic [DRAIN_W-1:0] settle_count;
+  logic [COUNT_W-1:0] wait_count;
 
   logic               element_down;
   logic               element_two;
@@ -114,7 +124,7 @@ module opc_bist_ctrl
           end
         end
         HOLD: begin
-          if (core_idle && !tbl_busy) begin
+          if (wait_count == '0 && core_idle && !tbl_busy) begin
             state <= RUN;
             bist_mode <= 1'b1;
             bist_clr <= 1'b1;
@@ -126,7 +136,7 @@ module opc_bist_ctrl
           end
         end
         SETTLE: begin
-          if (settle_count == '0) begin
+          if (wait_count == '0) begin
             state <= COLLECT;
           end
         end
@@ -135,9 +145,11 @@ module opc_bist_ctrl
           bist_mode <= 1'b0;
         end
         default: begin
-          state <= IDLE;
-          bist_hold <= 1'b0;
-          done <= 1'b1;
+          if (wait_count == '0) begin
+            state <= IDLE;
+            bist_hold <= 1'b0;
+            done <= 1'b1;
+          end
         end
       endcase
     end
@@ -149,10 +161,14 @@ module opc_bist_ctrl
   assign started = start;
 
   always_ff @(posedge clk) begin
-    if (state == RUN) begin
-      settle_count <= DRAIN_START;
-    end else if (settle_count != '0) begin
-      settle_count <= settle_count - 1'b1;
+    if (start) begin
+      wait_count <= HOLD_START;
+    end else if (state == RUN) begin
+      wait_count <= DRAIN_START;
+    end else if (state == COLLECT) begin
+      wait_count <= RELEASE_START;
+    end else if (wait_count != '0) begin
+      wait_count <= wait_count - 1'b1;
     end
   end
 

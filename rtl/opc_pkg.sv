@@ -56,10 +56,14 @@ package opc_pkg;
   localparam int TOP_CHAINS = 8;
   localparam int SCAN_PORTS = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
-  // Top distribution: register stages between the west-end control block and the slices
-  localparam int BCAST_STAGES = 2;
-  localparam int RET_STAGES = 2;
+  // Test distribution tree between the west-end control block and the slices: stages each
+  // way, and the registers that the handshake levels with the scheduler pass at its west node
+  localparam int BCAST_STAGES = 3;
+  localparam int RET_STAGES = 3;
+  localparam int HANDSHAKE_STAGES = 1;
   localparam int TBL_RD_LAT = BCAST_STAGES + RET_STAGES + 4;
+  localparam int BCAST_CONTROL_W = 7;
+  localparam int BCAST_DATA_W = 86;
 
   // Special-function unit: capture edge to first table read, and capture to result
   localparam int SFU_TBL_OFFSET = 3;

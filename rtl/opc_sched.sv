@@ -58,9 +58,11 @@ module opc_sched
   output logic                           sfu_quiet
 );
 
-  // A table access sent at edge v meets no SFU read when v >= u + QUIET_GAP for the newest
-  // SFU dispatch edge u. The same counter enforces the SFU spacing.
-  localparam int QUIET_GAP = 2 + SFU_TBL_OFFSET + LANES;
+  // A table access sent at edge v reaches the tables at v + BCAST_STAGES + 1, and it meets
+  // no SFU read when v >= u + QUIET_GAP for the newest SFU dispatch edge u. The handshake
+  // registers put the access further behind the flag, which only adds margin. The same
+  // counter enforces the SFU spacing.
+  localparam int QUIET_GAP = 4 + SFU_TBL_OFFSET + LANES - BCAST_STAGES;
   localparam int GAP_W = $clog2(QUIET_GAP);
   localparam logic [GAP_W-1:0] GAP_FULL = GAP_W'(QUIET_GAP - 1);
   localparam logic [GAP_W-1:0] SFU_SPACING = GAP_W'(LANES - 1);

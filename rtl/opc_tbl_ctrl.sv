@@ -41,8 +41,13 @@ module opc_tbl_ctrl
   localparam logic [1:0] CMD_COMMIT = 2'd2;
   localparam logic [1:0] CMD_READ = 2'd3;
 
-  localparam int COUNT_W = $clog2(TBL_RD_LAT);
+  // tbl_wait reaches the scheduler and its quiet flag comes back through HANDSHAKE_STAGES each
+  // way, and we register the flag once more, so ARMING lasts until the flag covers every
+  // dispatch that the scheduler could still make after tbl_wait rose.
+  localparam int ARM_CYCLES = 1 + 2 * HANDSHAKE_STAGES;
+  localparam int COUNT_W = $clog2(TBL_RD_LAT + ARM_CYCLES);
   localparam logic [COUNT_W-1:0] RETURN_START = COUNT_W'(TBL_RD_LAT - 1);
+  localparam logic [COUNT_W-1:0] ARM_START = COUNT_W'(ARM_CYCLES - 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -59,7 +64,7 @@ module opc_tbl_ctrl
   logic               load_armed;
   logic               is_commit;
   logic [31:0]        commit_high;
-  logic [COUNT_W-1:0] return_count;
+  logic [COUNT_W-1:0] count;
   logic               quiet;
   logic               issue;
 
@@ -103,7 +108,9 @@ module opc_tbl_ctrl
           end
         end
         ARMING: begin
-          state <= WAITING;
+          if (count == '0) begin
+            state <= WAITING;
+          end
         end
         WAITING: begin
           if (quiet) begin
@@ -114,7 +121,7 @@ module opc_tbl_ctrl
           end
         end
         default: begin
-          if (return_count == '0) begin
+          if (count == '0) begin
             state <= IDLE;
             cmd_done <= 1'b1;
           end
@@ -124,10 +131,12 @@ module opc_tbl_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      return_count <= RETURN_START;
-    end else if (return_count != '0) begin
-      return_count <= return_count - 1'b1;
+    if (state != ARMING && state != WAITING && state != RETURNING) begin
+      count <= ARM_START;
+    end else if (issue) begin
+      count <= RETURN_START;
+    end else if (count != '0) begin
+      count <= count - 1'b1;
     end
   end
 
@@ -173,7 +182,7 @@ module opc_tbl_ctrl
 
   // Read data returns TBL_RD_LAT edges after tbl_req
   always_ff @(posedge clk) begin
-    if (state == RETURNING && return_count == '0) begin
+    if (state == RETURNING && count == '0) begin
       high_word <= tbl_rdata_in[63:32];
       cmd_rdata <= tbl_rdata_in[31:0];
     end

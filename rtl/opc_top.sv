@@ -107,6 +107,10 @@ module opc_top
   logic                     tbl_wait;
   logic                     core_idle;
   logic                     sfu_quiet;
+  logic                     sched_bist_hold;
+  logic                     sched_tbl_wait;
+  logic                     sched_core_idle;
+  logic                     sched_sfu_quiet;
   logic                     w0_valid;
   logic                     w0_wide;
   logic [REG_W-1:0]         w0_dst;
@@ -127,8 +131,8 @@ module opc_top
     .rst_n       (top_rst_n),
     .port_rst_n  (core_rst_n),
     .core_ready  (core_ready),
-    .bist_hold   (bist_hold),
-    .tbl_wait    (tbl_wait),
+    .bist_hold   (sched_bist_hold),
+    .tbl_wait    (sched_tbl_wait),
     .iss_valid   (iss_valid),
     .iss_ready   (iss_ready),
     .iss_mask    (iss_mask),
@@ -160,8 +164,32 @@ module opc_top
     .dsp_tag     (dsp_tag),
     .dsp_dst     (dsp_dst),
     .dsp_mask    (dsp_mask),
-    .core_idle   (core_idle),
-    .sfu_quiet   (sfu_quiet)
+    .core_idle   (sched_core_idle),
+    .sfu_quiet   (sched_sfu_quiet)
+  );
+
+  // Handshake levels between the control block and the scheduler, registered at the west
+  // node of the distribution tree. Both sides allow for HANDSHAKE_STAGES each way.
+  opc_pipe #(
+    .WIDTH  (2),
+    .STAGES (HANDSHAKE_STAGES),
+    .RESET  (1'b1)
+  ) u_hold_pipe (
+    .clk   (clk),
+    .rst_n (top_rst_n),
+    .d     ({bist_hold, tbl_wait}),
+    .q     ({sched_bist_hold, sched_tbl_wait})
+  );
+
+  opc_pipe #(
+    .WIDTH  (2),
+    .STAGES (HANDSHAKE_STAGES),
+    .RESET  (1'b1)
+  ) u_idle_pipe (
+    .clk   (clk),
+    .rst_n (top_rst_n),
+    .d     ({sched_core_idle, sched_sfu_quiet}),
+    .q     ({core_idle, sfu_quiet})
   );
 
   // West-end control: AHB-Lite, TAP, BIST and table access
@@ -227,60 +255,44 @@ module opc_top
     .tbl_rdata_in  (return_tbl_rdata)
   );
 
-  // Broadcast toward the slices
-  logic       bist_mode;
-  logic       bist_clr;
-  logic       bist_we;
-  logic       bist_re;
-  logic [7:0] bist_addr;
-  logic [1:0] bist_wdata;
-  logic [1:0] bist_wmask;
-  logic [1:0] bist_rexp;
-  logic       tbl_valid;
-  logic       tbl_req;
-  logic       tbl_we;
-  logic [7:0] tbl_addr;
-  logic [63:0] tbl_wdata;
+  // Test distribution tree toward the slices and back
+  logic [SLICES-1:0]       bist_mode;
+  logic [SLICES-1:0]       bist_clr;
+  logic [SLICES-1:0]       bist_we;
+  logic [SLICES-1:0]       bist_re;
+  logic [SLICES-1:0][7:0]  bist_addr;
+  logic [SLICES-1:0][1:0]  bist_wdata;
+  logic [SLICES-1:0][1:0]  bist_wmask;
+  logic [SLICES-1:0][1:0]  bist_rexp;
+  logic [SLICES-1:0]       tbl_valid;
+  logic [SLICES-1:0]       tbl_req;
+  logic [SLICES-1:0]       tbl_we;
+  logic [SLICES-1:0][7:0]  tbl_addr;
+  logic [SLICES-1:0][63:0] tbl_wdata;
 
-  opc_pipe #(
-    .WIDTH  (7),
-    .STAGES (BCAST_STAGES),
-    .RESET  (1'b1)
-  ) u_bcast_control (
-    .clk   (clk),
-    .rst_n (top_rst_n),
-    .d     ({ctrl_bist_mode, ctrl_bist_clr, ctrl_bist_we, ctrl_bist_re, ctrl_tbl_valid, ctrl_tbl_req, ctrl_tbl_we}),
-    .q     ({bist_mode, bist_clr, bist_we, bist_re, tbl_valid, tbl_req, tbl_we})
+  logic [SLICES-1:0][BCAST_CONTROL_W-1:0] bcast_control;
+  logic [SLICES-1:0][BCAST_DATA_W-1:0]    bcast_data;
+  logic [SLICES-1:0][MACROS-1:0]          slice_bist_fail;
+  logic [SLICES-1:0][63:0]                slice_tbl_rdata;
+
+  opc_bcast_tree u_bcast (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .control_in  ({ctrl_bist_mode, ctrl_bist_clr, ctrl_bist_we, ctrl_bist_re, ctrl_tbl_valid, ctrl_tbl_req, ctrl_tbl_we}),
+    .data_in     ({ctrl_bist_addr, ctrl_bist_wdata, ctrl_bist_wmask, ctrl_bist_rexp, ctrl_tbl_addr, ctrl_tbl_wdata}),
+    .select_in   (ctrl_tbl_slice),
+    .control_out (bcast_control),
+    .data_out    (bcast_data),
+    .fail_in     (slice_bist_fail),
+    .rdata_in    (slice_tbl_rdata),
+    .fail_out    (return_bist_fail),
+    .rdata_out   (return_tbl_rdata)
   );
 
-  opc_pipe #(
-    .WIDTH  (86),
-    .STAGES (BCAST_STAGES),
-    .RESET  (1'b0)
-  ) u_bcast_data (
-    .clk   (clk),
-    .rst_n (top_rst_n),
-    .d     ({ctrl_bist_addr, ctrl_bist_wdata, ctrl_bist_wmask, ctrl_bist_rexp, ctrl_tbl_addr, ctrl_tbl_wdata}),
-    .q     ({bist_addr, bist_wdata, bist_wmask, bist_rexp, tbl_addr, tbl_wdata})
-  );
-
-  // Return from the slices: fail bits, and the read data of the slice that tbl_slice names
-  logic [SLICES-1:0][MACROS-1:0] slice_bist_fail;
-  logic [SLICES-1:0][63:0]       slice_tbl_rdata;
-  logic [63:0]                   selected_tbl_rdata;
-
-  assign selected_tbl_rdata = slice_tbl_rdata[ctrl_tbl_slice];
-
-  opc_pipe #(
-    .WIDTH  (ALL_MACROS + 64),
-    .STAGES (RET_STAGES),
-    .RESET  (1'b0)
-  ) u_return (
-    .clk   (clk),
-    .rst_n (top_rst_n),
-    .d     ({slice_bist_fail, selected_tbl_rdata}),
-    .q     ({return_bist_fail, return_tbl_rdata})
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_bcast
+    assign {bist_mode[s], bist_clr[s], bist_we[s], bist_re[s], tbl_valid[s], tbl_req[s], tbl_we[s]} = bcast_control[s];
+    assign {bist_addr[s], bist_wdata[s], bist_wmask[s], bist_rexp[s], tbl_addr[s], tbl_wdata[s]} = bcast_data[s];
+  end
 
   // Per-slice buses
   logic [SLICES-1:0][LANES-1:0]    w0_mask;
@@ -377,20 +389,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[0*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[0]),
+    .tbl_req    (tbl_req[0]),
+    .tbl_we     (tbl_we[0]),
+    .tbl_addr   (tbl_addr[0]),
+    .tbl_wdata  (tbl_wdata[0]),
     .tbl_rdata  (slice_tbl_rdata[0]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[0]),
+    .bist_clr   (bist_clr[0]),
+    .bist_we    (bist_we[0]),
+    .bist_re    (bist_re[0]),
+    .bist_addr  (bist_addr[0]),
+    .bist_wdata (bist_wdata[0]),
+    .bist_wmask (bist_wmask[0]),
+    .bist_rexp  (bist_rexp[0]),
     .bist_fail  (slice_bist_fail[0]),
     .rst_done   (slice_rst_done[0]),
     .opd_valid  (opd_valid[0]),
@@ -431,20 +443,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[1*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[1]),
+    .tbl_req    (tbl_req[1]),
+    .tbl_we     (tbl_we[1]),
+    .tbl_addr   (tbl_addr[1]),
+    .tbl_wdata  (tbl_wdata[1]),
     .tbl_rdata  (slice_tbl_rdata[1]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[1]),
+    .bist_clr   (bist_clr[1]),
+    .bist_we    (bist_we[1]),
+    .bist_re    (bist_re[1]),
+    .bist_addr  (bist_addr[1]),
+    .bist_wdata (bist_wdata[1]),
+    .bist_wmask (bist_wmask[1]),
+    .bist_rexp  (bist_rexp[1]),
     .bist_fail  (slice_bist_fail[1]),
     .rst_done   (slice_rst_done[1]),
     .opd_valid  (opd_valid[1]),
@@ -485,20 +497,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[2*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[2]),
+    .tbl_req    (tbl_req[2]),
+    .tbl_we     (tbl_we[2]),
+    .tbl_addr   (tbl_addr[2]),
+    .tbl_wdata  (tbl_wdata[2]),
     .tbl_rdata  (slice_tbl_rdata[2]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[2]),
+    .bist_clr   (bist_clr[2]),
+    .bist_we    (bist_we[2]),
+    .bist_re    (bist_re[2]),
+    .bist_addr  (bist_addr[2]),
+    .bist_wdata (bist_wdata[2]),
+    .bist_wmask (bist_wmask[2]),
+    .bist_rexp  (bist_rexp[2]),
     .bist_fail  (slice_bist_fail[2]),
     .rst_done   (slice_rst_done[2]),
     .opd_valid  (opd_valid[2]),
@@ -539,20 +551,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[3*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[3]),
+    .tbl_req    (tbl_req[3]),
+    .tbl_we     (tbl_we[3]),
+    .tbl_addr   (tbl_addr[3]),
+    .tbl_wdata  (tbl_wdata[3]),
     .tbl_rdata  (slice_tbl_rdata[3]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[3]),
+    .bist_clr   (bist_clr[3]),
+    .bist_we    (bist_we[3]),
+    .bist_re    (bist_re[3]),
+    .bist_addr  (bist_addr[3]),
+    .bist_wdata (bist_wdata[3]),
+    .bist_wmask (bist_wmask[3]),
+    .bist_rexp  (bist_rexp[3]),
     .bist_fail  (slice_bist_fail[3]),
     .rst_done   (slice_rst_done[3]),
     .opd_valid  (opd_valid[3]),
@@ -593,20 +605,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[4*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[4]),
+    .tbl_req    (tbl_req[4]),
+    .tbl_we     (tbl_we[4]),
+    .tbl_addr   (tbl_addr[4]),
+    .tbl_wdata  (tbl_wdata[4]),
     .tbl_rdata  (slice_tbl_rdata[4]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[4]),
+    .bist_clr   (bist_clr[4]),
+    .bist_we    (bist_we[4]),
+    .bist_re    (bist_re[4]),
+    .bist_addr  (bist_addr[4]),
+    .bist_wdata (bist_wdata[4]),
+    .bist_wmask (bist_wmask[4]),
+    .bist_rexp  (bist_rexp[4]),
     .bist_fail  (slice_bist_fail[4]),
     .rst_done   (slice_rst_done[4]),
     .opd_valid  (opd_valid[4]),
@@ -647,20 +659,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[5*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[5]),
+    .tbl_req    (tbl_req[5]),
+    .tbl_we     (tbl_we[5]),
+    .tbl_addr   (tbl_addr[5]),
+    .tbl_wdata  (tbl_wdata[5]),
     .tbl_rdata  (slice_tbl_rdata[5]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[5]),
+    .bist_clr   (bist_clr[5]),
+    .bist_we    (bist_we[5]),
+    .bist_re    (bist_re[5]),
+    .bist_addr  (bist_addr[5]),
+    .bist_wdata (bist_wdata[5]),
+    .bist_wmask (bist_wmask[5]),
+    .bist_rexp  (bist_rexp[5]),
     .bist_fail  (slice_bist_fail[5]),
     .rst_done   (slice_rst_done[5]),
     .opd_valid  (opd_valid[5]),
@@ -701,20 +713,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[6*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[6]),
+    .tbl_req    (tbl_req[6]),
+    .tbl_we     (tbl_we[6]),
+    .tbl_addr   (tbl_addr[6]),
+    .tbl_wdata  (tbl_wdata[6]),
     .tbl_rdata  (slice_tbl_rdata[6]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[6]),
+    .bist_clr   (bist_clr[6]),
+    .bist_we    (bist_we[6]),
+    .bist_re    (bist_re[6]),
+    .bist_addr  (bist_addr[6]),
+    .bist_wdata (bist_wdata[6]),
+    .bist_wmask (bist_wmask[6]),
+    .bist_rexp  (bist_rexp[6]),
     .bist_fail  (slice_bist_fail[6]),
     .rst_done   (slice_rst_done[6]),
     .opd_valid  (opd_valid[6]),
@@ -755,20 +767,20 @@ module opc_top
     .dsp_tag    (dsp_tag),
     .dsp_dst    (dsp_dst),
     .dsp_mask   (dsp_mask[7*LANES +: LANES]),
-    .tbl_valid  (tbl_valid),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
+    .tbl_valid  (tbl_valid[7]),
+    .tbl_req    (tbl_req[7]),
+    .tbl_we     (tbl_we[7]),
+    .tbl_addr   (tbl_addr[7]),
+    .tbl_wdata  (tbl_wdata[7]),
     .tbl_rdata  (slice_tbl_rdata[7]),
-    .bist_mode  (bist_mode),
-    .bist_clr   (bist_clr),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_wmask (bist_wmask),
-    .bist_rexp  (bist_rexp),
+    .bist_mode  (bist_mode[7]),
+    .bist_clr   (bist_clr[7]),
+    .bist_we    (bist_we[7]),
+    .bist_re    (bist_re[7]),
+    .bist_addr  (bist_addr[7]),
+    .bist_wdata (bist_wdata[7]),
+    .bist_wmask (bist_wmask[7]),
+    .bist_rexp  (bist_rexp[7]),
     .bist_fail  (slice_bist_fail[7]),
     .rst_done   (slice_rst_done[7]),
     .opd_valid  (opd_valid[7]),
