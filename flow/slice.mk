@@ -169,7 +169,7 @@ $(SLICE)/opc_slice.v: $(SLICE)/6_final.v
 $(SLICE)/opc_slice_%.spef: $(SLICE)/opc_slice_%.lib
 	@test -f $@
 
-$(SLICE)/opc_slice_%.lib: $(SLICE)/6_final.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl \
+$(SLICE)/opc_slice_%.lib: $(SLICE)/6_final.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl flow/clock_tree_path.py \
 	$(SLICE_CONFIG)
 	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
 

@@ -26,3 +26,13 @@ write_spef $out/${design}_$corner.spef
 read_spef $out/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+# The view's clock tree paths become the mean clock arrival at the
+# registers, the reference of the port budgets, which the top's tree
+# balances its own registers against
+set sinks [dict get [::clock_arrival::sinks core_clk] [lindex [dict keys [::clock_arrival::sinks core_clk]] 0]]
+set mean [mean_clock_arrival core_clk]
+set summary [open $out/${design}_$corner.clock w]
+puts $summary "registers [dict size $sinks] mean [format %.2f $mean]"
+close $summary
+puts [exec $::env(PYTHON) flow/clock_tree_path.py --lib $out/${design}_$corner.lib --pin clk --arrival $mean]
