@@ -276,6 +276,11 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) $(call flat_env,$(2
 flat_arrivals = $(if $(filter slices,$(FLAT_CLOCKS)),$(foreach corner,ss ff,( $(call flat_env,$(corner)) \
 	timeout $(CHECK_SECONDS) $(call layout,tests/checks/slice_latency.tcl,$(FLAT)/slice_arrival_$(corner).log) ) > /dev/null;))
 
+# Port registers of both levels stay within 5% of the core period of the
+# common mean clock arrival, once the top's tree exists
+FLAT_SPREAD_LIMIT := 41.7
+FLAT_SPREAD := $(if $(filter propagated,$(FLAT_CLOCKS)),--spread-limit $(FLAT_SPREAD_LIMIT))
+
 flat-timing flat-timing-bad: THREADS = $(CHECK_THREADS)
 
 flat-timing: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
@@ -286,7 +291,7 @@ flat-timing: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
 		( $(call flat_session,$${mode},ss,constraints/opc_top_$${mode}.sdc) ) > /dev/null; \
 		( $(call flat_session,$${mode},ff,constraints/opc_top_$${mode}.sdc) ) > /dev/null; \
 	done; \
-	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(FLAT_PARASITICS)" \
+	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(FLAT_PARASITICS)" $(FLAT_SPREAD) \
 		$(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode)_ss.log $(FLAT)/$(mode)_ff.log)
 
 # The bad case times the design with a core clock of 200 ps.
@@ -299,6 +304,10 @@ flat-timing-bad: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
 		$(CHECKS)/flat-timing_bad/bad_ss.log > $(CHECKS)/flat-timing_bad/verdict.log; test $$? -eq 1
 	@grep -Eq 'flat timing bad ss: setup -[0-9.]+ ps.*MISS' $(CHECKS)/flat-timing_bad/verdict.log
 	@echo "flat timing check refuses the bad case: $$(cat $(CHECKS)/flat-timing_bad/verdict.log)"
+	@$(PYTHON) tests/checks/flat_verdict.py --parasitics "a written log" --spread-limit $(FLAT_SPREAD_LIMIT) \
+		tests/cases/flat-timing_bad/func_spread.log > $(CHECKS)/flat-timing_bad/spread.log; test $$? -eq 1
+	@grep -Eq 'port registers within 96.0 ps .*MISS' $(CHECKS)/flat-timing_bad/spread.log
+	@echo "flat clock check refuses the bad case: $$(tail -n 1 $(CHECKS)/flat-timing_bad/spread.log)"
 
 # Scan shift power against the FP64 and special-function phases of the
 # workload, both from netlist runs, at the typical corner as sign-off takes

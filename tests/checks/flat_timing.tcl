@@ -66,3 +66,50 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -fields {fanout cap slew} -digits 1
+
+# Clock arrivals at the registers of both levels, in the functional mode:
+# each level's mean and skew, and how far the registers on the block's
+# core-clock port paths lie from the common mean, which the port budgets
+# count from
+if {$mode eq "func" && $::env(FLAT_CLOCKS) eq "propagated"} {
+  set found [::clock_arrival::sinks core_clk]
+  set arrivals [dict get $found [lindex [dict keys $found] 0]]
+  set levels [dict create top {} slice {}]
+  dict for {pin time} $arrivals {
+    dict lappend levels [expr {[string match u_slice_* [get_full_name $pin]] ? "slice" : "top"}] $time
+  }
+  set all [dict values $arrivals]
+  set common [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  foreach level {top slice} {
+    set times [dict get $levels $level]
+    puts [format "FLATCLOCK %s %s registers %d mean %.1f skew %.1f" $corner $level [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
+  puts [format "FLATCLOCK %s common registers %d mean %.1f" $corner [llength $all] $common]
+
+  set port_inputs [get_ports {iss_valid iss_mask* iss_kind* iss_func* iss_src* iss_dst* iss_tag* wb_valid wb_wide wb_dst* wb_mask* wb_data*}]
+  set port_outputs [get_ports {iss_ready iss_rd_* wb_ready opd_* sfu_*}]
+  set port_registers [dict create]
+  foreach pin [get_pins -quiet [all_fanout -from $port_inputs -endpoints_only]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach cell [get_cells -quiet [all_fanin -to $port_outputs -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  set worst 0.0
+  set worst_pin ""
+  set counted 0
+  dict for {pin time} $arrivals {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_registers $cell]} {
+      continue
+    }
+    incr counted
+    if {abs($time - $common) > abs($worst)} {
+      set worst [expr {$time - $common}]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "FLATSPREAD %s registers %d worst %.1f at %s" $corner $counted $worst $worst_pin]
+}
