@@ -27,9 +27,9 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 
 # Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
-	slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
+	clock-reference slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
 	shift-power-opc_slice shift-power-opc_top
-OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad slvt-bad chains-bad utilization-bad \
+OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad clock-reference-bad slvt-bad chains-bad utilization-bad \
 	shift-power-bad own-check-bad
 
 .PHONY: own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
@@ -308,6 +308,41 @@ flat-timing-bad: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
 		tests/cases/flat-timing_bad/func_spread.log > $(CHECKS)/flat-timing_bad/spread.log; test $$? -eq 1
 	@grep -Eq 'port registers within 96.0 ps .*MISS' $(CHECKS)/flat-timing_bad/spread.log
 	@echo "flat clock check refuses the bad case: $$(tail -n 1 $(CHECKS)/flat-timing_bad/spread.log)"
+
+# The top Liberty's clock reference against the flat check's common mean,
+# read from the functional logs of the last flat-timing run. The two count
+# the same registers on the same parasitics and differ only in how a slice's
+# registers are reached: the reference adds the slice's own mean, taken from
+# an ideal edge at its clock pin, to the pin's arrival in the top. 3 ps is
+# under a tenth of the 41.7 ps that the port registers may spread.
+CLOCK_REFERENCE_LIMIT := 3.0
+CLOCK_REFERENCE_CORNERS := ss ff
+
+clock_reference = $(PYTHON) tests/checks/clock_reference.py --pin clk --limit $(CLOCK_REFERENCE_LIMIT) \
+	$(foreach corner,$(CLOCK_REFERENCE_CORNERS),--corner $(corner) $(1)/opc_top_$(corner).lib \
+		$(1)/opc_top_$(corner).clock $(2)/func_$(corner).log)
+
+clock-reference:
+	@$(call clock_reference,$(TOP),$(FLAT))
+
+# The bad case's Liberty gives 500 ps at the slow corner against a written
+# flat mean of 480 ps, and a check without its flat logs must not run.
+CLOCK_REFERENCE_BAD := $(CHECKS)/clock-reference_bad
+
+clock-reference-bad:
+	@rm -rf $(CLOCK_REFERENCE_BAD)
+	@mkdir -p $(CLOCK_REFERENCE_BAD)/flat
+	@cp tests/cases/clock-reference_bad/opc_top_* $(CLOCK_REFERENCE_BAD)
+	@cp tests/cases/clock-reference_bad/func_* $(CLOCK_REFERENCE_BAD)/flat
+	@$(call clock_reference,$(CLOCK_REFERENCE_BAD),$(CLOCK_REFERENCE_BAD)/flat) > $(CLOCK_REFERENCE_BAD)/verdict.log; \
+		test $$? -eq 1
+	@grep -q 'ss: max clock tree path of clk 500.00 ps, flat common mean 480.00 ps, offset +20.00 ps .*: MISS' \
+		$(CLOCK_REFERENCE_BAD)/verdict.log
+	@grep -q 'ff: max clock tree path of clk 301.20 ps, .*: pass' $(CLOCK_REFERENCE_BAD)/verdict.log
+	@$(call clock_reference,$(CLOCK_REFERENCE_BAD),$(CLOCK_REFERENCE_BAD)/none) > $(CLOCK_REFERENCE_BAD)/missing.log; \
+		test $$? -eq 2
+	@grep -q 'CANNOT RUN' $(CLOCK_REFERENCE_BAD)/missing.log
+	@echo "clock reference check refuses the bad case:"; grep MISS $(CLOCK_REFERENCE_BAD)/verdict.log
 
 # Scan shift power against the FP64 and special-function phases of the
 # workload, both from netlist runs, at the typical corner as sign-off takes
