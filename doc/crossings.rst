@@ -106,17 +106,6 @@ Resets
      - reset
      - Asserted at once and released two ``clk`` edges later. Nothing else
        sees the pin.
-   * - ``hresetn``
-     - ``u_ctrl.u_fabric_rst_sync.stage``
-     - reset
-     - As ``rst_n``, on ``hclk``
-   * - ``hresetn``
-     - ``u_ahb.state``, ``ahb_hreadyout``, ``ahb_hresp``
-     - other
-     - These flops take the pin as a synchronous clear, so that an address
-       phase in the first cycle after the release is taken. AMBA AHB
-       releases HRESETn synchronously to HCLK with the bus idle, and while
-       the bus is idle these flops load their reset values anyway.
    * - ``trst_n``
      - ``u_ctrl.u_tap_rst_sync.stage``
      - reset
@@ -125,6 +114,13 @@ Resets
 
 The constraints time ``trst_n`` against ``tck`` with the other JTAG inputs,
 so its entry names it to have it searched as an asynchronous input.
+
+``hresetn`` has no entry. AHB releases it synchronously to ``hclk``, and the
+slave's address-phase flops take it as a synchronous clear, so the
+constraints time it as a ``fabric_clk`` input with the AHB-Lite budget of
+1.0 ns, like the bus's other inputs. Its paths to the slave's flops and to
+the clear of the fabric reset synchronizer are then timed paths inside one
+clock, not crossings.
 
 Scan capture
 ============

@@ -89,8 +89,8 @@ Clocks, resets and test
    * - ``hresetn``
      - 1
      - in
-     - Fabric reset, asserted asynchronously, released through a two-stage
-       synchronizer on ``hclk``
+     - Fabric reset, asserted asynchronously and released synchronously to
+       ``hclk`` as AHB gives it, with the AHB-Lite input budget
    * - ``test_mode``
      - 1
      - in

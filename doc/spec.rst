@@ -109,7 +109,10 @@ may stand still during a TAP reset. They and the reset synchronizers are kept
 out of the scan chains. The fabric side of the AHB-Lite slave takes
 ``hresetn`` itself as the synchronous reset of its state and response flops,
 so that an address phase in the first cycle after ``hresetn`` rises is
-captured and then held until the synchronized fabric reset has ended.
+captured and then held until the synchronized fabric reset has ended. AHB
+releases ``hresetn`` synchronously to ``hclk``, so its release is timed as
+a ``fabric_clk`` input with the AHB-Lite budget rather than bounded as an
+asynchronous crossing.
 
 No port takes a transfer while the logic behind it is in reset. Each slice
 returns a reset-done flag once its reset has passed through every pipeline,
@@ -756,14 +759,16 @@ M7.
      - Ports
      - Pins
    * - North
-     - ``iss_`` (91), ``wb_`` (2,092)
-     - 2,183
+     - ``iss_`` (91), ``wb_`` (2,092), ``clk`` and ``rst_n`` (2),
+       ``scan_in`` and ``scan_out`` (80)
+     - 2,265
    * - South
-     - ``opd_`` (6,336), ``sfu_`` (1,168)
+     - ``opd_`` (6,320), ``sfu_`` (1,184)
      - 7,504
    * - West
-     - clocks and resets (4), ``ahb_`` (86), TAP (5), scan (82)
-     - 177
+     - ``hclk`` and ``hresetn`` (2), ``ahb_`` (86), TAP (5), ``scan_en``
+       and ``test_mode`` (2)
+     - 95
 
 The south pins face the slices, 938 under each, at the same pitch as the
 slice's own south edge. The issue pins sit at the middle of the north edge
