@@ -28,12 +28,15 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks c
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # Resets
-# rst_n and hresetn are asserted asynchronously and released through a
-# reset synchronizer, so they get the crossing bound instead of a budget.
-# Their input delay is zero, so that the bound counts from the pin.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Removal at the synchronizers is covered by their second stage.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asserted asynchronously and released through a reset
+# synchronizer, so it gets the crossing bound instead of a budget. Its
+# input delay is zero, so that the bound counts from the pin.
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# Removal at the synchronizer is covered by its second stage.
+set_false_path -hold -from [get_ports rst_n]
+# hresetn is released synchronously to hclk, as AHB has it, and the
+# slave's address-phase flops take it as a synchronous clear, so it is
+# timed as a fabric_clk input with the AHB-Lite budget (see the ports).
 
 # Port groups
 set issue_inputs [get_ports {iss_valid iss_mask* iss_kind* iss_func* iss_src* iss_dst* iss_tag*}]

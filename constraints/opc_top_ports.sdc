@@ -7,7 +7,8 @@ set jtag [at_mean_arrival tck]
 
 # Resets
 set_input_delay {*}$core 0 $core_reset
-set_input_delay {*}$fabric 0 $fabric_reset
+set_input_delay {*}$fabric -max 1000 $fabric_reset
+set_input_delay {*}$fabric -min 0 $fabric_reset
 
 # Issue
 set_input_delay {*}$core -max 375 $issue_inputs

@@ -22,7 +22,8 @@ set jtag [at_mean_arrival tck]
 
 # Resets
 set_input_delay {*}$core 0 $core_reset
-set_input_delay {*}$fabric 0 $fabric_reset
+set_input_delay {*}$fabric -max [expr {0.4 * $fabric_period}] $fabric_reset
+set_input_delay {*}$fabric -min 0 $fabric_reset
 
 # In shift every other port but JTAG gets 40% of the clock that times it.
 set core_budget [expr {0.4 * $core_period}]

@@ -7,12 +7,6 @@ from = ["rst_n"]
 to = ["u_rst_sync.stage"]
 reason = "core reset, asserted at once and released after two clk edges by opc_rst_sync, whose two flops are the only ones that see rst_n"
 
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ctrl.u_fabric_rst_sync.stage"]
-reason = "fabric reset, asserted at once and released after two hclk edges by opc_rst_sync"
-
 # The constraints time trst_n against tck like the other JTAG inputs, so it
 # is named here to be searched as the asynchronous clear that it is.
 [[crossing]]
@@ -20,26 +14,6 @@ scheme = "reset"
 from = ["trst_n"]
 to = ["u_ctrl.u_tap_rst_sync.stage"]
 reason = "TAP reset, asserted at once and released after two tck edges by opc_rst_sync, whose output clears the TAP controller, its instruction, start request and tdo asynchronously"
-
-# The slave's state and response flops take hresetn itself as a synchronous
-# clear, so that an address phase in the first hclk cycle after its release is
-# taken.
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_ctrl.u_ahb.state", "u_ctrl.u_ahb.ahb_hreadyout", "u_ctrl.u_ahb.ahb_hresp"]
-reason = "the AMBA AHB protocol releases HRESETn synchronously to HCLK with the bus idle, and while the bus is idle these flops load the same values in and out of reset"
-
-# In scan test the fabric reset bypasses its synchronizer, whose flops are not
-# on a chain, and reaches the request side of the handshake straight from the
-# pin. The tester drives hresetn like any other input and holds it steady
-# through the capture pulses.
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["hresetn"]
-to = ["u_ctrl.u_ahb.req", "u_ctrl.u_ahb.holdoff", "u_ctrl.u_ahb.req_index", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata", "u_ctrl.u_ahb.ahb_hrdata"]
-reason = "test_mode selects hresetn itself as the fabric reset, and the tester holds it steady through capture"
 
 # Two-flop synchronizers
 [[crossing]]
