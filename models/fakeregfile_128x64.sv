@@ -39,10 +39,43 @@ module fakeregfile_128x64 (
   end
 
   // Fault injection
+  // Path matching is slow, so it is done once for each fault setting.
+  int select_epoch = -1;
+  bit selected = 1'b0;
+  int write_epoch = -1;
+  int writes_seen = 0;
+
+  function automatic bit fault_here();
+    if (select_epoch != fault_epoch) begin
+      select_epoch = fault_epoch;
+      selected = fault_selects(instance_path);
+    end
+    return selected;
+  endfunction
+
+  always @(posedge wclk) begin
+    if (wen_in && fault_here()) begin
+      if (write_epoch != fault_epoch) begin
+        write_epoch <= fault_epoch;
+        writes_seen <= 1;
+      end else begin
+        writes_seen <= writes_seen + 1;
+      end
+    end
+  end
+
+  function automatic bit fault_active();
+    if (fault_after_writes == 0) begin
+      return 1'b1;
+    end
+    return (write_epoch == fault_epoch) && (writes_seen >= fault_after_writes);
+  endfunction
+
   function automatic logic [63:0] stored_word(logic [6:0] address);
     logic [63:0] word;
     word = memory[address];
-    if (fault_selects(instance_path) && (fault_bit / 64 == int'(address))) begin
+    if (fault_here() && fault_active() && (fault_bit / 64 == int'(address))) begin
+      fault_reads++;
       if (fault_kind == FAULT_STUCK_AT_0) begin
         word[fault_bit % 64] = 1'b0;
       end
@@ -56,7 +89,7 @@ module fakeregfile_128x64 (
   function automatic logic [63:0] write_mask();
     logic [63:0] mask;
     mask = wmask_in;
-    if (fault_selects(instance_path) && (fault_kind == FAULT_MASK_STUCK)) begin
+    if (fault_here() && (fault_kind == FAULT_MASK_STUCK)) begin
       mask[fault_bit % 64] = 1'b1;
     end
     return mask;
