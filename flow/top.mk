@@ -177,8 +177,22 @@ $(TOP)/opc_top.v: $(TOP)/6_final.v
 $(TOP)/opc_top_%.spef: $(TOP)/opc_top_%.lib
 	@test -f $@
 
-$(TOP)/opc_top_%.lib: $(TOP)/6_final.odb $(TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl $(TOP_CONFIG) $(TOP_READ)
+$(TOP)/opc_top_%.lib: $(TOP)/6_final.odb $(TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl \
+	flow/clock_tree_path.py $(TOP_CONFIG) $(TOP_READ)
 	VIEW_CORNER=$* $(call layout,flow/top/timing_view.tcl,$(TOP)/view_$*.log)
+
+# The clock pin's reference counts every slice register at the slice's mean
+# arrival of the same corner, which the slice's view session writes just
+# before it finishes the Liberty. The Liberty is therefore order-only, or it
+# would always look newer.
+$(TOP)/opc_top_ss.lib: $(TOP_SLICE_LIB:.lib=.clock)
+$(TOP)/opc_top_tt.lib: $(TOP_SLICE_LIB_TT:.lib=.clock)
+$(TOP)/opc_top_ff.lib: $(TOP_SLICE_LIB_FF:.lib=.clock)
+
+TOP_SLICE_CLOCKS := $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_TT:.lib=.clock) $(TOP_SLICE_LIB_FF:.lib=.clock)
+
+$(TOP_SLICE_CLOCKS): %.clock: | %.lib
+	@test -f $@ || { echo "$@ is missing: remove $*.lib so that its session writes both"; exit 1; }
 
 # Each sign-off mode timed on the final top at the slow and fast corners, a
 # session each. The slow session also writes the mode's constraints with
