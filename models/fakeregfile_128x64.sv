@@ -39,19 +39,41 @@ module fakeregfile_128x64 (
   end
 
   // Fault injection
-  // Path matching is slow, so it is done once for each fault setting.
+  // Path matching is slow, so its result is kept for each fault setting. The kept
+  // values and the counts are written in the blocks below alone, because the
+  // ports' own blocks must be the only writers of what they write.
   int select_epoch = -1;
   bit selected = 1'b0;
   int write_epoch = -1;
   int writes_seen = 0;
 
   function automatic bit fault_here();
+    if (select_epoch == fault_epoch) begin
+      return selected;
+    end
+    return fault_selects(instance_path);
+  endfunction
+
+  function automatic bit fault_active();
+    if (fault_after_writes == 0) begin
+      return 1'b1;
+    end
+    return (write_epoch == fault_epoch) && (writes_seen >= fault_after_writes);
+  endfunction
+
+  function automatic bit fault_hits(logic [6:0] address);
+    return fault_here() && fault_active() && (fault_bit / 64 == int'(address));
+  endfunction
+
+  always @(posedge rclk) begin
     if (select_epoch != fault_epoch) begin
       select_epoch = fault_epoch;
       selected = fault_selects(instance_path);
     end
-    return selected;
-  endfunction
+    if (ren_in && fault_hits(raddr_in)) begin
+      fault_reads++;
+    end
+  end
 
   always @(posedge wclk) begin
     if (wen_in && fault_here()) begin
@@ -64,18 +86,10 @@ module fakeregfile_128x64 (
     end
   end
 
-  function automatic bit fault_active();
-    if (fault_after_writes == 0) begin
-      return 1'b1;
-    end
-    return (write_epoch == fault_epoch) && (writes_seen >= fault_after_writes);
-  endfunction
-
   function automatic logic [63:0] stored_word(logic [6:0] address);
     logic [63:0] word;
     word = memory[address];
-    if (fault_here() && fault_active() && (fault_bit / 64 == int'(address))) begin
-      fault_reads++;
+    if (fault_hits(address)) begin
       if (fault_kind == FAULT_STUCK_AT_0) begin
         word[fault_bit % 64] = 1'b0;
       end
