@@ -88,7 +88,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 
 # Placement with scan stitching, timed with the slice's placed views
 $(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/place.tcl flow/top_scan.py FORCE
+	flow/top/place.tcl flow/top/test_tree.tcl flow/top_scan.py FORCE
 	$(content_sum)
 
 $(TOP)/5_place.odb: $(TOP)/place.sum
@@ -99,8 +99,8 @@ $(TOP)/place.def: $(TOP)/5_place.odb
 # Clock tree, then setup and hold repair at both corners and in each mode
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl
 
-$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/cts.tcl $(TOP_REPAIR) FORCE
+$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
+	flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_REPAIR) FORCE
 	$(content_sum)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sum

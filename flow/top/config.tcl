@@ -72,6 +72,13 @@ set scan_balance_pct 2
 # in regions of the north strip, sized from their registers' area.
 set place_density 0.45
 set scan_enable_fanout 24
+# Scan enable tree: leaves on tiles of the row, a trunk along the north strip
+set test_tile_width 60.0
+set test_tile_height 50.0
+set test_leaf_loads 24
+set test_trunk_step 120.0
+set test_leaf_buffer BUFx4f_ASAP7_75t_R
+set test_trunk_buffer BUFx12f_ASAP7_75t_R
 set stage_density 0.30
 set stage_min_width 8.0
 set ready_band 3.0
@@ -83,7 +90,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_max_skew 40
+# No skew on purpose: with a limit, the tree spent it and the repairs moved
+# the scheduler's registers 46 ps ahead of the others, against the port
+# budgets that count from the mean
+set clock_max_skew 0
+set clock_trim_threshold 15.0
+set clock_trim_buffer BUFx4_ASAP7_75t_L
 
 # Repair after the tree, in ps
 set setup_margin 15

@@ -14,15 +14,59 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
 # Clock trees. The slices are hardened blocks with trees of their own, so
 # their clock pins are sinks whose insertion delay comes from their views,
-# and the tree builder balances the top's registers against it.
+# and the tree builder balances the top's registers against it. The views
+# give the mean arrival at the slice's registers as that delay, so the top's
+# registers arrive with the slices' mean. With the latest register there
+# instead, the top's registers came about 100 ps after the slices' mean.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# The fabric and TAP trees serve only the control block. Their buffers are
+# held in its fence beside their registers: left free, the leaves of the
+# fabric tree settled up to 80 um east of it and broke the clock slew
+# limit at the typical corner.
+set block [ord::get_db_block]
+set west_end [$block findGroup west_end]
+foreach port {hclk tck} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set held 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[$inst getGroup] eq "NULL"} {
+        $west_end addInst $inst
+        incr held
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  puts "Held $held buffers of the $port tree in the west end"
+}
+detailed_placement
 
 # Port budgets count from the mean arrival at the top's registers, which
 # exists only now, so the constraints are read again over the tree.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Top leaves that run ahead of the slices' registers get one buffer more
+estimate_parasitics -placement
+source flow/top/clock_trim.tcl
+set summary [open [string map {.lib .clock} $::env(TOP_SLICE_LIB)]]
+set slice_mean [lindex [read $summary] 3]
+close $summary
+trim_top_leaves $block slow $slice_mean $clock_trim_threshold $clock_trim_buffer
+detailed_placement
 
 estimate_parasitics -placement
 set repair_checks {-setup -hold}

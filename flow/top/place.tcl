@@ -46,37 +46,32 @@ proc hold_in_strip {block name x side pattern strip_y0 strip_y1} {
   puts [format "Held %d registers of %s at x %.1f to %.1f um" [llength $members] $name {*}[lmap i {0 2} {lindex $box $i}]]
 }
 
-# Long-axis stages. Left to the placer, both stages of the broadcast and of
-# the return sat beside the control block, and the last wire to the far
-# slice was 830 um long. Each stage is held where the wires on both of its
-# sides are about equally long: the broadcast's last stage, which feeds all
-# eight slices, and the return's first, behind the read-back multiplexer,
-# at the middle of the row, and the other stage of each half-way between
-# there and the control block. Two regions at one place stand side by
-# side, since regions must not overlap.
-set row_x0 {}
-set row_x1 {}
+# Test distribution tree. Its nodes stand at the centre of the west half
+# of the slice row, at the middle and at the centre of the east half, so
+# that no wire between stages is much longer than two slice pitches. The
+# west node also holds the tree's root and the handshake registers between
+# the control block and the scheduler.
+set slice_x {}
 set row_top {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "opc_slice"} {
     set box [$inst getBBox]
-    lappend row_x0 [ord::dbu_to_microns [$box xMin]]
-    lappend row_x1 [ord::dbu_to_microns [$box xMax]]
+    lappend slice_x [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [$inst getName]]
     lappend row_top [ord::dbu_to_microns [$box yMax]]
   }
 }
-set row_middle [expr {([tcl::mathfunc::min {*}$row_x0] + [tcl::mathfunc::max {*}$row_x1]) / 2}]
-set west_box [lindex [[$block findRegion west_end] getBoundaries] 0]
-set control_x [ord::dbu_to_microns [expr {([$west_box xMin] + [$west_box xMax]) / 2}]]
-set half_way [expr {($control_x + $row_middle) / 2}]
+set slice_x [lmap item [lsort -real -index 0 $slice_x] {lindex $item 0}]
+set half [expr {[llength $slice_x] / 2}]
+set west_node [expr {[tcl::mathop::+ {*}[lrange $slice_x 0 $half-1]] / $half}]
+set east_node [expr {[tcl::mathop::+ {*}[lrange $slice_x $half end]] / $half}]
+set middle_node [expr {($west_node + $east_node) / 2}]
 set strip_y0 [expr {[tcl::mathfunc::max {*}$row_top] + $slice_halo}]
 set strip_y1 [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set stage_y1 [expr {$strip_y1 - $ready_band}]
 
-hold_in_strip $block broadcast_first $half_way west {^u_bcast_(control|data)\.stage\\?\[1\\?\]} $strip_y0 $stage_y1
-hold_in_strip $block broadcast_last $row_middle west {^u_bcast_(control|data)\.stage\\?\[2\\?\]} $strip_y0 $stage_y1
-hold_in_strip $block return_first $row_middle east {^u_return\.stage\\?\[1\\?\]} $strip_y0 $stage_y1
-hold_in_strip $block return_last $half_way east {^u_return\.stage\\?\[2\\?\]} $strip_y0 $stage_y1
+hold_in_strip $block tree_west $west_node centre {^(u_bcast\.(root|west|ret_west|ret_root)_|u_(hold|idle)_pipe\.)} $strip_y0 $stage_y1
+hold_in_strip $block tree_middle $middle_node centre {^u_bcast\.(middle|ret_middle)_} $strip_y0 $stage_y1
+hold_in_strip $block tree_east $east_node centre {^u_bcast\.(east|ret_east)_} $strip_y0 $stage_y1
 
 # The core reset synchronizer gates iss_ready and wb_ready on their way
 # out, with only the output budget left, and its own input from rst_n is
@@ -218,6 +213,11 @@ foreach name {test_mode scan_en} {
     -buffer_name ${name}_port -net_name ${name}_buffered
 }
 
+# Scan enable tree, built from the places of its loads
+source flow/top/test_tree.tcl
+build_test_tree $block scan_en scan_en_tree $test_tile_width $test_tile_height $test_leaf_loads \
+  $test_trunk_step [expr {($strip_y0 + $stage_y1) / 2}] $test_leaf_buffer $test_trunk_buffer
+
 # Setup repair took out 48 port buffers on the AHB-Lite inputs, so every
 # buffer at a port is left as it is. Telling the repairs to keep port
 # buffers instead also pinned the input buffers to their pins, which
@@ -236,7 +236,7 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
-# Repair: buffer trees on wide nets such as scan_en, then setup
+# Repair: buffer trees on wide nets, then setup
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
