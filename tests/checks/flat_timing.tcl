@@ -91,11 +91,15 @@ if {$mode eq "func" && $::env(FLAT_CLOCKS) eq "propagated"} {
   set port_inputs [get_ports {iss_valid iss_mask* iss_kind* iss_func* iss_src* iss_dst* iss_tag* wb_valid wb_wide wb_dst* wb_mask* wb_data*}]
   set port_outputs [get_ports {iss_ready iss_rd_* wb_ready opd_* sfu_*}]
   set port_registers [dict create]
-  foreach pin [get_pins -quiet [all_fanout -from $port_inputs -endpoints_only]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  foreach pin [get_fanout -from $port_inputs -endpoints_only] {
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "input"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
   }
-  foreach cell [get_cells -quiet [all_fanin -to $port_outputs -startpoints_only -only_cells]] {
-    dict set port_registers [get_full_name $cell] 1
+  foreach pin [get_fanin -to $port_outputs -startpoints_only] {
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "input"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
   }
   set worst 0.0
   set worst_pin ""
