@@ -911,6 +911,34 @@ each period for clock-to-Q and the repeated wire along the long axis.
      - 40% of the clock
      - As at the top
 
+Clock reference and distribution
+--------------------------------
+
+Port budgets count from the mean clock arrival at the registers. In the
+hierarchy that is the mean over every register of both levels, at each
+corner, because the chip sees one clock pin and balances the neighbouring
+pipes to it. The slices hold about 43,600 of the block's 47,700 registers,
+so the reference is close to the slices' own mean. The top's tree is
+therefore built so that the top's registers arrive with the slices'
+registers, and the registers on the block's core-clock port paths, at both
+levels, stay within 5% of the period (41.7 ps) of the common mean at every
+corner. The signoff command sees the top's own registers only, and once the
+trees are balanced its reference agrees with the common one within a few
+picoseconds.
+
+Each slice's timing view gives its clock pin's insertion delay as the mean
+arrival at its registers, as both its minimum and its maximum clock tree
+path (215 ps at SS, 154 ps at TT, 120 ps at FF). The top's tree builder
+balances its own registers against the slice pins plus that delay. It is
+run without skew on purpose, because with a skew limit it spent that limit
+and the later repairs moved the scheduler's registers about 45 ps ahead of
+the rest, where its issue-side port budget counts from the mean. After the
+tree is built, each leaf of the top's registers whose mean arrival runs
+more than 15 ps ahead of the slices' mean at SS gets one buffer in front of
+its leaf buffer, which delays it by about 20 ps. The top's view gives the
+common mean at each corner as its clock pin's insertion delay, and the
+integration notes state it.
+
 Verification
 ============
 
