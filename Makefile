@@ -61,6 +61,7 @@ export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LE
 include flow/slice.mk
 include flow/top.mk
 include flow/picture.mk
+include flow/handoff.mk
 include check.mk
 include tests/checks.mk
 include doc/tools/doc.mk
