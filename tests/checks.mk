@@ -311,10 +311,10 @@ flat-timing-bad: $(CHECKS)/opc_top/netlist.v $(CHECKS)/opc_slice/netlist.v
 
 # The top Liberty's clock reference against the flat check's common mean,
 # read from the functional logs of the last flat-timing run. The two count
-# the same registers on the same parasitics and differ only in how a slice's
-# registers are reached: the reference adds the slice's own mean, taken from
-# an ideal edge at its clock pin, to the pin's arrival in the top. 3 ps is
-# under a tenth of the 41.7 ps that the port registers may spread.
+# the same registers on the same parasitics, and part only where the
+# reference reaches a slice's registers through the slice's mean and its
+# Liberty's slew table rather than through its tree. 3 ps is under a tenth
+# of the 41.7 ps that the port registers may spread.
 CLOCK_REFERENCE_LIMIT := 3.0
 CLOCK_REFERENCE_CORNERS := ss ff
 
@@ -325,8 +325,8 @@ clock_reference = $(PYTHON) tests/checks/clock_reference.py --pin clk --limit $(
 clock-reference:
 	@$(call clock_reference,$(TOP),$(FLAT))
 
-# The bad case's Liberty gives 500 ps at the slow corner against a written
-# flat mean of 480 ps, and a check without its flat logs must not run.
+# The bad case's reference is 20 ps late at the slow corner against a
+# written flat log, and a check without its flat logs must not run.
 CLOCK_REFERENCE_BAD := $(CHECKS)/clock-reference_bad
 
 clock-reference-bad:
@@ -336,9 +336,9 @@ clock-reference-bad:
 	@cp tests/cases/clock-reference_bad/func_* $(CLOCK_REFERENCE_BAD)/flat
 	@$(call clock_reference,$(CLOCK_REFERENCE_BAD),$(CLOCK_REFERENCE_BAD)/flat) > $(CLOCK_REFERENCE_BAD)/verdict.log; \
 		test $$? -eq 1
-	@grep -q 'ss: max clock tree path of clk 500.00 ps, flat common mean 480.00 ps, offset +20.00 ps .*: MISS' \
+	@grep -q 'ss: max clock tree path of clk 500.00 ps, 509.70 ps .*flat common mean 489.70 ps, offset +20.00 ps .*: MISS' \
 		$(CLOCK_REFERENCE_BAD)/verdict.log
-	@grep -q 'ff: max clock tree path of clk 301.20 ps, .*: pass' $(CLOCK_REFERENCE_BAD)/verdict.log
+	@grep -q 'ff: max clock tree path of clk 301.20 ps, .*offset +1.00 ps .*: pass' $(CLOCK_REFERENCE_BAD)/verdict.log
 	@$(call clock_reference,$(CLOCK_REFERENCE_BAD),$(CLOCK_REFERENCE_BAD)/none) > $(CLOCK_REFERENCE_BAD)/missing.log; \
 		test $$? -eq 2
 	@grep -q 'CANNOT RUN' $(CLOCK_REFERENCE_BAD)/missing.log

@@ -8,7 +8,7 @@ import re
 import sys
 
 FLATCLOCK = re.compile(r"^FLATCLOCK (\S+) common registers (\d+) mean (\S+)$", re.M)
-SUMMARY = re.compile(r"^registers (\d+) mean (\S+)$")
+SUMMARY = re.compile(r"^registers (\d+) mean (\S+) driven (\S+)$")
 ARC = re.compile(r"timing\(\) \{(.*?)\n      \}", re.S)
 RISE = re.compile(r"cell_rise\((\w+)\) \{\s*values\(\"([^\"]+)\"\);")
 
@@ -62,10 +62,13 @@ def judge(corner, lib, summary, log, pin, limit):
     if os.path.getmtime(log) < os.path.getmtime(lib):
         raise CannotRun(f"{log} is older than {lib}; run the flat timing check again")
     paths = tree_paths(lib, pin)
-    count = SUMMARY.match(read(summary).strip())
-    if not count:
+    reference = SUMMARY.match(read(summary).strip())
+    if not reference:
         raise CannotRun(f"unparsed {summary}")
-    registers = int(count.group(1))
+    registers = int(reference.group(1))
+    # The view is written without the constraints' input drivers, which
+    # the flat check keeps, so their delay is added from the same session.
+    drivers = float(reference.group(3)) - float(reference.group(2))
     flat_registers, mean = flat_mean(log, corner)
 
     ok = True
@@ -74,11 +77,12 @@ def judge(corner, lib, summary, log, pin, limit):
     print(f"clock reference {corner}: {registers} registers in the reference, {flat_registers} in the flat check: "
           f"{verdict}")
     for kind in ("min", "max"):
-        offset = paths[kind] - mean
+        offset = paths[kind] + drivers - mean
         verdict = "pass" if abs(offset) <= limit else "MISS"
         ok &= verdict == "pass"
-        print(f"clock reference {corner}: {kind} clock tree path of {pin} {paths[kind]:.2f} ps, flat common mean "
-              f"{mean:.2f} ps, offset {offset:+.2f} ps (limit {limit:.1f} ps): {verdict}")
+        print(f"clock reference {corner}: {kind} clock tree path of {pin} {paths[kind]:.2f} ps, "
+              f"{paths[kind] + drivers:.2f} ps with the drivers ({drivers:+.2f}), flat common mean {mean:.2f} ps, "
+              f"offset {offset:+.2f} ps (limit {limit:.1f} ps): {verdict}")
     return ok
 
 
