@@ -3,6 +3,7 @@
 
 SLICE := $(BUILD)/opc_slice
 SLICE_CONFIG := flow/slice/config.tcl
+SLICE_READ := flow/slice/read_cells.tcl
 
 SLICE_RTL ?= \
 	rtl/opc_pkg.sv \
@@ -71,7 +72,7 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.sum
 	cp $(SLICE)/synth/synth.v $@
 
 # Floorplan: outline, macros, pins, rows and taps
-SLICE_FLOORPLAN_INPUTS := $(SLICE)/1_synth.v $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/floorplan.tcl \
+SLICE_FLOORPLAN_INPUTS := $(SLICE)/1_synth.v $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/floorplan.tcl \
 	flow/floorplan.py flow/pins.py flow/settings.py
 
 $(SLICE)/floorplan.sum: $(SLICE_FLOORPLAN_INPUTS) FORCE
@@ -81,21 +82,21 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sum
 	$(call layout,flow/slice/floorplan.tcl,$(SLICE)/2_floorplan.log)
 
 # Power grid
-$(SLICE)/power.sum: $(SLICE)/2_floorplan.odb $(SLICE_CONFIG) flow/slice/power.tcl FORCE
+$(SLICE)/power.sum: $(SLICE)/2_floorplan.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/power.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/3_power.odb: $(SLICE)/power.sum
 	$(call layout,flow/slice/power.tcl,$(SLICE)/3_power.log)
 
 # Scan flop swap
-$(SLICE)/scan.sum: $(SLICE)/3_power.odb $(SLICE_CONFIG) flow/slice/scan_swap.tcl FORCE
+$(SLICE)/scan.sum: $(SLICE)/3_power.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/scan_swap.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 	$(call layout,flow/slice/scan_swap.tcl,$(SLICE)/4_scan.log)
 
 # Placement with scan stitching
-$(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/place.tcl \
+$(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/place.tcl \
 	flow/scan_stitch.py flow/settings.py FORCE
 	$(content_sum)
 
@@ -108,11 +109,11 @@ $(SLICE)/place.def: $(SLICE)/5_place.odb
 slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE)/5_place_$(mode).rpt)
 
 $(SLICE)/5_place_%.rpt: $(SLICE)/5_place.odb constraints/opc_slice_%.sdc $(SLICE_SDC_FILES) \
-	flow/slice/timing.tcl
+	flow/slice/timing.tcl $(SLICE_READ)
 	SLICE_MODE=$* $(call layout,flow/slice/timing.tcl,$(SLICE)/timing_$*.log)
 
 # Clock tree with setup and hold repair at both corners
-$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/cts.tcl FORCE
+$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/cts.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/6_1_cts.odb: $(SLICE)/cts.sum
@@ -121,7 +122,7 @@ $(SLICE)/6_1_cts.odb: $(SLICE)/cts.sum
 # Global route with repair on its estimates. Overflow and slack are judged
 # here: the router stops on a route that overflows, so detailed routing
 # starts only from one without.
-$(SLICE)/global_route.sum: $(SLICE)/6_1_cts.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) flow/slice/global_route.tcl \
+$(SLICE)/global_route.sum: $(SLICE)/6_1_cts.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/global_route.tcl \
 	FORCE
 	$(content_sum)
 
@@ -129,14 +130,14 @@ $(SLICE)/6_2_global_route.odb: $(SLICE)/global_route.sum
 	$(call layout,flow/slice/global_route.tcl,$(SLICE)/6_2_global_route.log)
 
 # Detailed route, which must end without violations
-$(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) flow/slice/route.tcl FORCE
+$(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/route.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/6_3_route.odb: $(SLICE)/route.sum
 	$(call layout,flow/slice/route.tcl,$(SLICE)/6_3_route.log)
 
 # Fill, the final database and its netlist
-$(SLICE)/final.sum: $(SLICE)/6_3_route.odb $(SLICE_CONFIG) flow/slice/finish.tcl FORCE
+$(SLICE)/final.sum: $(SLICE)/6_3_route.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/finish.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/6_final.odb: $(SLICE)/final.sum
@@ -160,7 +161,7 @@ $(SLICE)/views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE)/opc_slice.lef: $(SLICE)/6_final.odb flow/slice/abstract.tcl $(SLICE_CONFIG)
+$(SLICE)/opc_slice.lef: $(SLICE)/6_final.odb flow/slice/abstract.tcl $(SLICE_CONFIG) $(SLICE_READ)
 	$(call layout,flow/slice/abstract.tcl,$(SLICE)/abstract.log)
 
 $(SLICE)/opc_slice.v: $(SLICE)/6_final.v
@@ -170,7 +171,7 @@ $(SLICE)/opc_slice_%.spef: $(SLICE)/opc_slice_%.lib
 	@test -f $@
 
 $(SLICE)/opc_slice_%.lib: $(SLICE)/6_final.odb $(SLICE)/views.sdc $(SLICE_SDC_FILES) flow/slice/timing_view.tcl flow/clock_tree_path.py \
-	$(SLICE_CONFIG)
+	$(SLICE_CONFIG) $(SLICE_READ)
 	VIEW_CORNER=$* $(call layout,flow/slice/timing_view.tcl,$(SLICE)/view_$*.log)
 
 # Each sign-off mode timed on the routed slice with extracted parasitics, at
@@ -183,7 +184,7 @@ $(SLICE)/opc_slice_%.sdc: $(SLICE)/6_final_%_ss.rpt
 
 $(SLICE)/6_final_%.rpt: $(SLICE)/6_final.odb $(SLICE_SDC_FILES) constraints/opc_slice_func.sdc \
 	constraints/opc_slice_shift.sdc constraints/opc_slice_capture.sdc constraints/opc_slice_bist.sdc \
-	flow/slice/route_timing.tcl
+	flow/slice/route_timing.tcl $(SLICE_READ)
 	SLICE_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 		$(call layout,flow/slice/route_timing.tcl,$(SLICE)/route_timing_$*.log)
 

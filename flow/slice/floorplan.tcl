@@ -4,13 +4,9 @@ source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
 
 # Design
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
+read_slice_libs ss
 read_verilog $out/1_synth.v
 link_design $design
 read_sdc $::env(SLICE_SDC)

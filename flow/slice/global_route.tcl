@@ -3,17 +3,11 @@
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
 define_corners ss ff
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
-  read_liberty -corner ff $lib
-}
+read_slice_libs ss -corner ss
+read_slice_libs ff -corner ff
 read_db $out/6_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -3,13 +3,9 @@
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
+read_slice_libs ss
 read_db $out/4_scan.odb
 read_sdc $::env(SLICE_SDC)
 source $::env(KIT_RC)

@@ -3,10 +3,8 @@
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
 read_db $out/2_floorplan.odb
 
 # Supply nets

@@ -6,14 +6,9 @@ set out $::env(SLICE_OUT)
 set mode $::env(SLICE_MODE)
 set corner $::env(VIEW_CORNER)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-set libraries [dict create ss LIBS_SS tt LIBS_TT ff LIBS_FF]
-foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
+read_slice_libs $corner
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/opc_slice_$mode.sdc

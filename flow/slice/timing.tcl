@@ -4,13 +4,9 @@ source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
 set mode $::env(SLICE_MODE)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+source flow/slice/read_cells.tcl
+read_slice_lefs
+read_slice_libs ss
 read_db $out/5_place.odb
 read_sdc constraints/opc_slice_$mode.sdc
 source $::env(KIT_RC)
