@@ -245,7 +245,8 @@ their plusargs, as the testbench and sign-off name them.
      - The broadcast and the return are a balanced tree of three register
        stages each way, so every slice has one latency, and ``TBL_RD_LAT``
        is derived from it in the RTL.
-     - Testbench: a read-back of one table entry from every slice
+     - ``test=bus`` (every slice read back, with a stuck bit in one
+       slice's table at a time)
    * - 29
      - BIST end and the return to traffic were timed at the controller, so
        a fault that only the last March element finds in slice 7 could read
@@ -255,9 +256,9 @@ their plusargs, as the testbench and sign-off name them.
      - One latency for every slice (row 28). The fail-bit sample, the end
        of the run and the release of ``iss_ready`` and ``wb_ready`` are
        derived from it.
-     - Testbench: a slice 7 fault that only the last March element detects,
-       and a writeback in the first cycle that ``wb_ready`` allows after
-       BIST
+     - ``test=bist_fault`` (faults that only the last element finds, in
+       slices 7 and 0), ``test=bist`` (a full-mask writeback in the first
+       cycle that ``wb_ready`` allows after each run)
    * - 30
      - With table commands reaching slices at different cycles, a one-cycle
        dispatch gap covers only some slices, and the single-port table sees
@@ -266,8 +267,8 @@ their plusargs, as the testbench and sign-off name them.
      - One latency for every slice (row 28), and special-function dispatch
        stays held until the access has been sent, with the gap derived from
        ``BCAST_STAGES``.
-     - Testbench: a table read and write during a special-function stream,
-       checked in every slice
+     - ``test=sfu`` (a read-back and a commit inside a full-warp stream,
+       checked in every slice)
    * - 31
      - The address-phase flops use ``hresetn`` directly while the rest of
        the slave leaves reset through its synchronizer, so a core-side write
@@ -276,8 +277,8 @@ their plusargs, as the testbench and sign-off name them.
      - serious
      - None needed if the slave holds ``ahb_hreadyout`` low until its
        internal reset ends; the test decides.
-     - Testbench: ``rst_n`` held low while ``hresetn`` rises, and a
-       core-side write in the first cycle, expecting ERROR
+     - ``test=reset`` (core-side writes in the first cycle after
+       ``hresetn`` rises with ``rst_n`` held low end in ERROR)
    * - 32
      - The flat check counted port budgets from 482 ps at SS and the top's
        sign-off from 585 ps, and a Liberty clock pin carries one minimum and
@@ -313,8 +314,7 @@ their plusargs, as the testbench and sign-off name them.
        (v + 5 for all). The controller sends the first operation one edge
        after the select, and a table access that waited for a run goes out
        no earlier than s + 6, both as the RTL already did.
-     - ``test=bist``, ``test=bist_fault``; testbench: a read-back and a
-       table write right after a run
+     - ``test=bist``, ``test=bist_fault``, ``test=bist_traffic``
    * - 36
      - The stated gap of 8 cycles between the last special-function
        dispatch and a table access did not follow from the formula as
@@ -323,8 +323,7 @@ their plusargs, as the testbench and sign-off name them.
      - The text gives ``SFU_TBL_OFFSET`` = 3, ``QUIET_GAP`` = 8, and the two
        further edges of the handshake, so an access goes out at least 10
        edges after the last dispatch against the 7 that the table needs.
-     - Testbench: a table read and write during a special-function stream;
-       the exact boundary is not reachable from the ports
+     - ``test=sfu``; the exact boundary is not reachable from the ports
    * - 37
      - The three-cycle trust of the quiet flag holds only if the flag
        already includes the dispatch at the edge that registers it, and the
