@@ -217,6 +217,7 @@ foreach name {test_mode scan_en} {
 source flow/top/test_tree.tcl
 build_test_tree $block scan_en scan_en_tree $test_tile_width $test_tile_height $test_leaf_loads \
   $test_trunk_step [expr {($strip_y0 + $stage_y1) / 2}] $test_leaf_buffer $test_trunk_buffer
+global_connect
 
 # Setup repair took out 48 port buffers on the AHB-Lite inputs, so every
 # buffer at a port is left as it is. Telling the repairs to keep port
