@@ -109,3 +109,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 75.2% utilization with the slices
      - `The top with two long-axis stages, to sign-off <r7_top.rst>`_
+   * - R8
+     - 56a30cc
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +15.0 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 62.09% utilization
+     - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
+   * - R8
+     - 56a30cc
+     - opc_top
+     - GDS, whole sign-off (20 checks passed, rest running)
+     - +11.6 (sign-off)
+     - 0
+     - +8.4
+     - 218
+     - 0
+     - 146,169 um2 die
+     - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
