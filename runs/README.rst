@@ -109,8 +109,19 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 75.2% utilization with the slices
      - `The top with two long-axis stages, to sign-off <r7_top.rst>`_
+   * - R8 (first clean run)
+     - c424957
+     - opc_top
+     - GDS, whole sign-off stopped
+     - +25.8 (flow, SS)
+     - 0
+     - +4.9 (flow, FF)
+     -
+     - 0
+     - gatesim failed in the rules run
+     - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
    * - R8
-     - 56a30cc
+     - 8a334c3
      - opc_slice
      - GDS, whole sign-off PASS
      - +15.0 (sign-off)
@@ -121,7 +132,7 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 62.09% utilization
      - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
    * - R8
-     - 56a30cc
+     - 8a334c3
      - opc_top
      - GDS, whole sign-off (20 checks passed, rest running)
      - +11.6 (sign-off)
