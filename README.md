@@ -30,10 +30,15 @@ placed and routed checks with their bad cases, floorplan checks,
 equivalence of both levels, the function checks with coverage and mutants,
 and every own check, two of them open as listed.
 
-## Release 1.0
+## Release 1.0 (not yet released)
 
-Release 1.0 is commit 8a334c3, tagged `v1.0`, whose `make signoff`
-gave the figures of this page. Against the first full pass it brings:
+Commit 8a334c3 is a release candidate, not a release: its
+top's whole sign-off run did not finish, so the top has no verdict, and two
+of the project's own checks miss (flat timing and the top's scan
+stitching, listed in `signoff/pending`). Release 1.0 will be the commit
+whose `make signoff` of a clean checkout ends in SIGNOFF PASS at both levels
+with every own check passing. Against the first full pass the candidate
+brings:
 
 - a balanced tree of register stages for the BIST and table broadcast and
   return, with one latency for every slice, so the long-axis test paths
