@@ -97,7 +97,7 @@ $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 
 # Placement with scan stitching
 $(SLICE)/place.sum: $(SLICE)/4_scan.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/place.tcl \
-	flow/scan_stitch.py flow/settings.py FORCE
+	flow/scan_stitch.py flow/scan_order.py flow/settings.py FORCE
 	$(content_sum)
 
 $(SLICE)/5_place.odb: $(SLICE)/place.sum

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Order the top's scan flops into balanced chains by their placed location.
 
-The top's flops lie along the north strip and in the west end, and every
-chain starts and ends at the west edge. The flops are cut by x into as many
-groups of equal count as there are chains, the westmost group going to chain
-0. A chain runs out east along the upper half of its group and back west
-along the lower half, column by column, so it ends near its ports. Flops of
-another clock than the chain's own (the clock of most of its flops) form a
-block in the middle of the chain, between two lockup latches, so that every
-chain starts and ends on the clock that times its ports.
+The top's flops lie along the north strip and in the west end, and each
+chain's ports stand on the north edge at its anchor. The flops are cut by x
+into as many groups of equal count as there are chains, the westmost group
+going to chain 0. A chain's flops of its own clock (the clock of most of its
+flops) are ordered as the slice's are (flow/scan_order.py): out east along
+the upper half of the group and back west along the lower half, column by
+column, then shortened by 2-opt and or-opt moves between the chain's ports.
+Flops of another clock form a block, ordered the same way, which goes where
+it adds the least wire, between two lockup latches, so that every chain
+starts and ends on the clock that times its ports.
 """
 
 import argparse
@@ -16,33 +18,10 @@ import csv
 import re
 import sys
 
+from scan_order import insert_block, path_length, serpentine, shorten
+
 COLUMN = 8.0
 FIRST_STAGE = re.compile(r"sync\.stage\[0\]")
-
-
-def serpentine(flops, eastward_first=True):
-    """Out along the upper half, back along the lower half, in columns."""
-    if not flops:
-        return []
-    middle = sorted(f["y"] for f in flops)[len(flops) // 2]
-    upper = [f for f in flops if f["y"] >= middle]
-    lower = [f for f in flops if f["y"] < middle]
-    x0 = min(f["x"] for f in flops)
-
-    def columns(group, eastward):
-        keyed = {}
-        for flop in group:
-            keyed.setdefault(int((flop["x"] - x0) / COLUMN), []).append(flop)
-        order = []
-        for count, key in enumerate(sorted(keyed, reverse=not eastward)):
-            order += sorted(keyed[key], key=lambda f: f["y"], reverse=count % 2 == 0)
-        return order
-
-    return columns(upper, eastward_first) + columns(lower, not eastward_first)
-
-
-def length(path):
-    return sum(abs(a["x"] - b["x"]) + abs(a["y"] - b["y"]) for a, b in zip(path, path[1:]))
 
 
 def main():
@@ -67,20 +46,33 @@ def main():
     groups = [flops[bounds[c]:bounds[c + 1]] for c in range(args.chains)]
 
     rows = []
+    before_total = 0.0
     total = 0.0
     latches = 0
     for chain, group in enumerate(groups):
-        # Other clocks' flops go in blocks at the turn of the chain's own.
+        start = ports[f"scan_in[{chain}]"] + (None,)
+        end = ports[f"scan_out[{chain}]"] + (None,)
         clocks = {}
         for flop in group:
-            clocks.setdefault(flop["clock"], []).append(flop)
+            clocks.setdefault(flop["clock"], []).append((flop["x"], flop["y"], flop))
         order = sorted(clocks, key=lambda clock: -len(clocks[clock]))
-        own = serpentine(clocks[order[0]])
-        turn = len(own) // 2
-        path = own[:turn]
+
+        # Placement order alone, as the chains were stitched before they
+        # were shortened: the other clocks' blocks at the serpentine's turn
+        own = serpentine(clocks[order[0]], COLUMN)
+        plain = own[:len(own) // 2]
         for clock in order[1:]:
-            path += serpentine(clocks[clock])
-        path += own[turn:]
+            plain += serpentine(clocks[clock], COLUMN)
+        plain += own[len(own) // 2:]
+
+        # Shortened between the ports, each other clock's block shortened on
+        # its own and put where it adds the least wire
+        path = shorten(own, start, end)
+        for clock in order[1:]:
+            block = serpentine(clocks[clock], COLUMN)
+            block = shorten(block, block[0], block[-1]) if len(block) > 3 else block
+            path = insert_block(path, block, start, end)
+        path = [point[2] for point in path]
 
         # A synchronizer's first stage never ends a chain.
         last = len(path) - 1
@@ -88,9 +80,12 @@ def main():
             last -= 1
         path.append(path.pop(last))
 
-        start = dict(zip(("x", "y"), ports[f"scan_in[{chain}]"]))
-        end = dict(zip(("x", "y"), ports[f"scan_out[{chain}]"]))
-        total += length([start] + path + [end])
+        before = path_length([start] + plain + [end])
+        after = path_length([start] + [(f["x"], f["y"]) for f in path] + [end])
+        before_total += before
+        total += after
+        print(f"scan: chain {chain} {len(path)} flops, {before:.0f} um in placement order, "
+              f"{after:.0f} um shortened")
         index = 0
         for position, flop in enumerate(path):
             if position > 0 and flop["clock"] != path[position - 1]["clock"]:
@@ -111,7 +106,8 @@ def main():
         for row in rows:
             handle.write("\t".join(str(value) for value in row) + "\n")
     print(f"scan: {len(flops)} flops in {args.chains} chains of {min(sizes)} to {max(sizes)}, "
-          f"{latches} lockup latches, about {total:.0f} um of stitching")
+          f"{latches} lockup latches, about {total:.0f} um of stitching "
+          f"({before_total:.0f} um in placement order)")
 
 
 if __name__ == "__main__":

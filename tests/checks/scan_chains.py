@@ -197,6 +197,7 @@ def main():
 
     # Trace every own chain from its scan input to its scan output.
     lengths = []
+    chain_wire = []
     stitching = 0.0
     crossings = 0
     latches = 0
@@ -206,12 +207,14 @@ def main():
         if net is None:
             raise CheckError(f"{start} has no net")
         elements = []
+        chain_wire.append(0.0)
         while True:
             step = follow(netlist, net)
             if step is None:
                 raise CheckError(f"chain {chain} breaks after {len(elements)} elements at net {net}")
             kind, owner, pin, hop, _ = step
             stitching += hop
+            chain_wire[-1] += hop
             if kind == "port":
                 if pin != f"scan_out[{chain}]":
                     raise CheckError(f"chain {chain} ends at {pin}")
@@ -257,7 +260,7 @@ def main():
         verdict = "pass" if short <= BALANCE_PCT else "MISS"
         ok &= short <= BALANCE_PCT
         print(f"{args.level} chain {chain} {length} flops, {short:.2f}% under the longest "
-              f"(limit {BALANCE_PCT:.0f}%): {verdict}")
+              f"(limit {BALANCE_PCT:.0f}%), {chain_wire[chain]:.0f} um of stitching: {verdict}")
     print(f"{args.level} lockup {crossings} clock changes in the chains, {latches} with a lockup latch: "
           f"{'pass' if crossings == latches else 'MISS'}")
 
@@ -279,6 +282,8 @@ def main():
                 ok = False
                 continue
             stitching += into[3] + out[3]
+            print(f"{args.level} port chain {port} through {block} chain {chain}: "
+                  f"{into[3] + out[3]:.0f} um of stitching")
     if args.blocks:
         print(f"{args.level} block chains {len(args.blocks) * args.block_chains} wired port to block "
               f"with no flop of this level between: pass")
