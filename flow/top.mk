@@ -88,7 +88,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 
 # Placement with scan stitching, timed with the slice's placed views
 $(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/place.tcl flow/top/test_tree.tcl flow/top_scan.py flow/scan_order.py FORCE
+	flow/top/place.tcl flow/top/test_tree.tcl flow/top/fence.tcl flow/top_scan.py flow/scan_order.py FORCE
 	$(content_sum)
 
 $(TOP)/5_place.odb: $(TOP)/place.sum
@@ -97,7 +97,7 @@ $(TOP)/5_place.odb: $(TOP)/place.sum
 $(TOP)/place.def: $(TOP)/5_place.odb
 
 # Clock tree, then setup and hold repair at both corners and in each mode
-TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl
+TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl flow/top/fence.tcl
 
 $(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_REPAIR) FORCE

@@ -51,6 +51,8 @@ foreach port {hclk tck} {
   }
   puts "Held $held buffers of the $port tree in the west end"
 }
+source flow/top/fence.tcl
+hold_fence_buffers $block west_end
 detailed_placement
 
 # Port budgets count from the mean arrival at the top's registers, which
@@ -66,11 +68,13 @@ set summary [open [string map {.lib .clock} $::env(TOP_SLICE_LIB)]]
 set slice_mean [lindex [read $summary] 3]
 close $summary
 trim_top_leaves $block slow $slice_mean $clock_trim_threshold $clock_trim_buffer
+hold_fence_buffers $block west_end
 detailed_placement
 
 estimate_parasitics -placement
 set repair_checks {-setup -hold}
 source flow/top/repair.tcl
+hold_fence_buffers $block west_end
 detailed_placement
 check_placement -verbose
 

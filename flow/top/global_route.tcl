@@ -24,6 +24,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set repair_checks -setup
 source flow/top/repair.tcl
+source flow/top/fence.tcl
+hold_fence_buffers [ord::get_db_block] west_end
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

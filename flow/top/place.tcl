@@ -235,6 +235,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+source flow/top/fence.tcl
+hold_fence_buffers $block west_end
 detailed_placement
 
 # Repair: buffer trees on wide nets, then setup
@@ -250,6 +252,7 @@ repair_timing -setup
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -setup
 set_case_analysis 0 [get_ports test_mode]
+hold_fence_buffers $block west_end
 detailed_placement
 check_placement -verbose
 
