@@ -94,8 +94,13 @@ set clock_cluster_size 20
 # the scheduler's registers 46 ps ahead of the others, against the port
 # budgets that count from the mean
 set clock_max_skew 0
-set clock_trim_threshold 15.0
-set clock_trim_buffer BUFx4_ASAP7_75t_L
+# Trim of the top's leaves to the slices' mean (flow/top/clock_trim.tcl):
+# within a few ps on either side, with buffers whose delays at the slow
+# corner step by a few ps. R8 trimmed only leaves more than 15 ps ahead,
+# with one size, which left the scheduler 18 ps ahead of the reference.
+set clock_trim_tolerance 4.0
+set clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_trim_max 3
 
 # Repair after the tree, in ps
 set setup_margin 15

@@ -61,13 +61,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Top leaves that run ahead of the slices' registers get one buffer more
+# Top leaves that run ahead of the slices' registers get buffers in front
 estimate_parasitics -placement
 source flow/top/clock_trim.tcl
 set summary [open [string map {.lib .clock} $::env(TOP_SLICE_LIB)]]
 set slice_mean [lindex [read $summary] 3]
 close $summary
-trim_top_leaves $block slow $slice_mean $clock_trim_threshold $clock_trim_buffer
+trim_top_leaves $block slow $slice_mean $clock_trim_tolerance $clock_trim_buffers $clock_trim_max
 hold_fence_buffers $block west_end
 detailed_placement
 
