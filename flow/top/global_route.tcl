@@ -23,6 +23,13 @@ global_route -congestion_report_file $out/5_2_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 set repair_checks -setup
+# Setup first on the tree stage's buffering. With the design repair first,
+# it cut about 2,000 wires that the routes had made longer into chains of
+# the smallest buffers; the setup repair then took out 2,700 buffers and
+# rebuffered, ended 145 ps short when timed in full, and was taken back
+# (the first trial of R9, -151 ps on the dispatch paths to slices 0 and 7;
+# R8 had ended well by chance). Setup repair ahead of it ended at +23.8 ps.
+repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
 source flow/top/repair.tcl
 source flow/top/fence.tcl
 hold_fence_buffers [ord::get_db_block] west_end
