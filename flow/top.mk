@@ -120,16 +120,18 @@ $(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tc
 $(TOP)/5_3_route.odb: $(TOP)/route.sum
 	$(call layout,flow/top/route.tcl,$(TOP)/5_3_route.log)
 
-# Routed ECO, each step in a session of one corner: the late endpoints at
-# the slow corner, their spare hold buffers taken out at the fast corner,
-# then setup repair at the slow corner
-TOP_ECO := flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
+# Routed ECO, each step in a session of one corner: the top's clock leaves
+# brought to the slices' mean by flavour swaps at the slow corner, the late
+# endpoints at the slow corner, their spare hold buffers taken out at the
+# fast corner, then setup repair at the slow corner
+TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
 $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	$(TOP_ECO) FORCE
 	$(content_sum)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
+	$(call layout,flow/top/eco_clock.tcl,$(TOP)/5_4_eco_clock.log)
 	$(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths.log)
 	$(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold.log)
 	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)

@@ -35,9 +35,10 @@ proc clock_leaf_nets {block} {
 }
 
 # Clock arrival at one corner, midway between early and late, as the port
-# budgets take it
+# budgets take it; corner "" in a session of one corner
 proc mid_arrival {name corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 6 [get_pins $name]]
   set head "(core_clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
@@ -61,8 +62,8 @@ proc leaf_mean {sinks corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-proc trim_top_leaves {block corner slice_mean tolerance cells max_added} {
-  # Slices' mean register arrival: their clock pins plus their views' mean
+# Slices' mean register arrival: their clock pins plus their views' mean
+proc slices_mean {block corner slice_mean} {
   set sum 0.0
   set count 0
   foreach inst [$block getInsts] {
@@ -71,7 +72,11 @@ proc trim_top_leaves {block corner slice_mean tolerance cells max_added} {
       incr count
     }
   }
-  set target [expr {$sum / $count}]
+  expr {$sum / $count}
+}
+
+proc trim_top_leaves {block corner slice_mean tolerance cells max_added} {
+  set target [slices_mean $block $corner $slice_mean]
 
   set index 0
   set trimmed 0
@@ -143,6 +148,82 @@ proc trim_top_leaves {block corner slice_mean tolerance cells max_added} {
   puts [format "Clock trim: slices' mean %.1f ps, %d of %d leaves delayed by %d buffers, %d leaves later than %.1f ps" \
     $target $trimmed [llength $before] $index $late $tolerance]
   puts [format "Clock trim: leaves' mean against the slices' from %.1f to %.1f ps (mean %.1f), after %.1f to %.1f ps (mean %.1f)" \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [expr {[tcl::mathop::+ {*}$before] / [llength $before]}] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [expr {[tcl::mathop::+ {*}$after] / [llength $after]}]]
+}
+
+# The cells in front of a leaf's registers: the trim buffers and the leaf
+# buffer, from the leaf back
+proc leaf_chain {block driver} {
+  set chain [list $driver]
+  while 1 {
+    set net [[$driver findITerm A] getNet]
+    set found ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set found [$iterm getInst]
+      }
+    }
+    if {$found eq "" || ![string match clock_trim_* [$found getName]]} {
+      return $chain
+    }
+    set driver $found
+    lappend chain $driver
+  }
+}
+
+# On the routed top, each leaf is brought nearer the slices' mean by
+# swapping the threshold flavour of its leaf buffer and trim buffers (RVT
+# is slower than LVT). The flavours of one cell share its footprint and
+# pins, so nothing moves and no wire changes. Swaps are taken one at a
+# time, the one that brings the leaf nearest each time, while the leaf is
+# more than the tolerance off.
+proc swap_leaf_flavours {block corner slice_mean tolerance} {
+  set target [slices_mean $block $corner $slice_mean]
+  set swaps 0
+  set before {}
+  set after {}
+  foreach leaf [clock_leaf_nets $block] {
+    lassign $leaf net driver sinks
+    set mean [leaf_mean $sinks $corner]
+    if {$mean eq ""} {
+      continue
+    }
+    lappend before [expr {$mean - $target}]
+    set probe "[[[lindex $sinks 0] getInst] getName]/CLK"
+    set chain [leaf_chain $block $driver]
+    while {abs($mean - $target) > $tolerance} {
+      set start [mid_arrival $probe $corner]
+      set best ""
+      foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_L$} $master -> stem]} {
+          set other ${stem}_R
+        } elseif {[regexp {^(.*)_R$} $master -> stem]} {
+          set other ${stem}_L
+        } else {
+          continue
+        }
+        replace_cell [$inst getName] $other
+        set shift [expr {[mid_arrival $probe $corner] - $start}]
+        replace_cell [$inst getName] $master
+        set miss [expr {abs($mean + $shift - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $inst $other $shift]
+        }
+      }
+      if {$best eq "" || [lindex $best 0] >= abs($mean - $target)} {
+        break
+      }
+      lassign $best miss inst other shift
+      replace_cell [$inst getName] $other
+      set mean [expr {$mean + $shift}]
+      incr swaps
+    }
+    lappend after [expr {[leaf_mean $sinks $corner] - $target}]
+  }
+  puts [format "Clock swap: slices' mean %.1f ps, %d flavour swaps on %d leaves" $target $swaps [llength $before]]
+  puts [format "Clock swap: leaves' mean against the slices' from %.1f to %.1f ps (mean %.1f), after %.1f to %.1f ps (mean %.1f)" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [expr {[tcl::mathop::+ {*}$before] / [llength $before]}] \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [expr {[tcl::mathop::+ {*}$after] / [llength $after]}]]
 }

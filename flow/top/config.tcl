@@ -101,6 +101,17 @@ set clock_max_skew 0
 set clock_trim_tolerance 4.0
 set clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_max 3
+# After routing, each leaf is brought within the tolerance of the slices'
+# mean plus the offset by threshold-flavour swaps (flow/top/eco_clock.tcl),
+# in ps. The offset is what flat timing finds the slices' registers later
+# than their views give: a view counts its insertion from a clock pin with
+# an ideal edge, and the top's leaves drive it with their real slew. In
+# R9's first build flat timing put the slices' mean 6.1 ps after the mean
+# of their clock pins plus their views' insertion, and the top's registers
+# 10.1 ps ahead of the slices' registers where the top's own timing read
+# 3.0 ps.
+set clock_swap_tolerance 2.0
+set clock_swap_offset 7.0
 
 # Repair after the tree, in ps
 set setup_margin 15
@@ -110,6 +121,10 @@ set routed_hold_margin 5
 set routed_area_per_period 20
 
 # Routed ECO, in ps: setup endpoints under the aim at the slow corner give
-# up hold buffers down to the margin at the fast corner
-set eco_setup_aim 10
+# up hold buffers down to the margin at the fast corner. Flat timing counts
+# the port budgets from a register nearest the mean over both levels, which
+# in R9's first build arrived 17.5 ps later than the top's own reference,
+# so the aim covers endpoints that the top's own timing finds up to 40 ps
+# in hand.
+set eco_setup_aim 40
 set eco_hold_margin 15

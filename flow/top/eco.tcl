@@ -12,7 +12,7 @@ set out $::env(TOP_OUT)
 source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs ff
-read_db $out/5_3_route.odb
+read_db $out/5_4_eco_clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -23,8 +23,31 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 
-# Each late endpoint keeps at least the hold margin at the fast corner.
-# Its path is timed again after each endpoint, since paths share buffers.
+# Hold buffers on each late endpoint's paths, the latest path (which the
+# slow corner's setup check follows) and the earliest, go one at a time
+# while the worst hold slack through the buffer's output, less the
+# buffer's own delay, keeps the hold margin at the fast corner. Timing is
+# updated after each removal, since paths share buffers. R8 took out only
+# buffers on the earliest path, and flat timing found the issue inputs'
+# latest paths 6.5 ps short with 70 to 190 ps of hold buffers on them and
+# 39 to 68 ps of hold slack to spare at the fast corner.
+proc hold_buffers_on {path} {
+  set found {}
+  set input_arrival {}
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {![regexp {^(hold\d+)/(A|Y)$} $pin -> name side]} {
+      continue
+    }
+    if {$side eq "A"} {
+      set input_arrival [get_property $point arrival]
+    } elseif {$input_arrival ne ""} {
+      lappend found [list $name [expr {[get_property $point arrival] - $input_arrival}]]
+    }
+  }
+  return $found
+}
+
 set table [open $out/eco_endpoints.tsv r]
 gets $table
 set removed 0
@@ -35,37 +58,28 @@ while {[gets $table line] >= 0} {
   if {[llength $target] == 0} {
     set target [get_ports $endpoint]
   }
-  set path [find_timing_paths -path_delay min -to $target]
-  if {$path eq ""} {
-    continue
-  }
-  set spare [expr {[get_property $path slack] - $eco_hold_margin}]
-  set buffers {}
-  set input_arrival {}
-  foreach point [get_property $path points] {
-    set pin [get_full_name [get_property $point pin]]
-    if {![regexp {^(hold\d+)/(A|Y)$} $pin -> name side]} {
-      continue
-    }
-    if {$side eq "A"} {
-      set input_arrival [get_property $point arrival]
-      continue
-    }
-    set delay [expr {[get_property $point arrival] - $input_arrival}]
-    if {$delay <= $spare} {
-      set spare [expr {$spare - $delay}]
-      lappend buffers $name
+  set candidates {}
+  foreach kind {max min} {
+    set path [find_timing_paths -path_delay $kind -to $target]
+    if {$path ne ""} {
+      set candidates [concat $candidates [hold_buffers_on $path]]
     }
   }
-  foreach name $buffers {
+  foreach candidate $candidates {
+    lassign $candidate name delay
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {$slack - $delay < $eco_hold_margin} {
+      continue
+    }
     foreach pin {A Y} {
       lappend touched [[[$inst findITerm $pin] getNet] getName]
     }
-  }
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
-    incr removed [llength $buffers]
+    remove_buffers $name
+    incr removed
   }
 }
 close $table
