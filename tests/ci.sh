@@ -26,6 +26,43 @@ step() {
   fi
 }
 
+# Steps that run beside the others: each writes its log and its exit
+# status, and collect reports them in order once they have all ended.
+background_names=()
+background() {
+  local name=$1
+  shift
+  background_names+=("$name")
+  echo "== $name (beside the next steps): $*"
+  rm -f "$logs/$name.status"
+  local start=$SECONDS
+  "$@" >"$logs/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" >"$logs/$name.status"
+}
+
+collect() {
+  wait
+  local name status took
+  for name in "${background_names[@]}"; do
+    if [ -f "$logs/$name.status" ]; then
+      read -r status took <"$logs/$name.status"
+    else
+      status=1
+      took=0
+    fi
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "== $name: pass ($took s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "== $name: FAIL ($took s), last lines of $logs/$name.log:"
+      tail -n 25 "$logs/$name.log" | sed 's/^/   | /'
+    fi
+  done
+  background_names=()
+}
+
 # An own check that misses while signoff/pending lists its key is open and
 # does not fail CI. One that can't run fails, listed or not.
 own_step() {
@@ -50,18 +87,37 @@ own_step() {
   fi
 }
 
+# The flow takes $threads cores and the steps beside it $side_threads, so
+# that together they fill the machine without oversubscribing it.
 threads=${CI_THREADS:-8}
+side_threads=${CI_SIDE_THREADS:-6}
 export CHECK_THREADS=$threads
 PYTHON=${PYTHON:-python3}
 
 step lock signoff lock
-step slice-function signoff run signoff/opc_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_opc_slice
-step top-function signoff run signoff/opc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" -j "$threads" --out build/signoff/ci_opc_top
-step lanes2-bench make bench-lanes2
+
+# The function checks read the RTL and the testbench only, so they run one
+# after another beside the flow.
+(
+  background slice-function signoff run signoff/opc_slice.toml --only lock,design,bench -j "$side_threads" \
+    --out build/signoff/ci_opc_slice
+  background top-function signoff run signoff/opc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" \
+    -j "$side_threads" --out build/signoff/ci_opc_top
+  background lanes2-bench make bench-lanes2
+) &
+background_names+=(slice-function top-function lanes2-bench)
 step flow make THREADS="$threads" slice top
 step timing make THREADS="$threads" slice-timing top-timing
-step slice-early signoff run signoff/opc_slice.toml --early build/opc_slice/place.def -j "$threads" --out build/signoff/ci_opc_slice.early
-step top-early signoff run signoff/opc_top.toml --early build/opc_top/place.def -j "$threads" --out build/signoff/ci_opc_top.early
+collect
+
+# The early checks of the placed levels run beside the checks that follow.
+(
+  background slice-early signoff run signoff/opc_slice.toml --early build/opc_slice/place.def -j "$side_threads" \
+    --out build/signoff/ci_opc_slice.early
+  background top-early signoff run signoff/opc_top.toml --early build/opc_top/place.def -j "$side_threads" \
+    --out build/signoff/ci_opc_top.early
+) &
+background_names+=(slice-early top-early)
 step floorplan make slice-check top-check
 step floorplan-bad make slice-check-bad top-check-bad
 step legal make legal
@@ -84,6 +140,7 @@ done
 for check in $bad_cases; do
   step "$check" make "$check"
 done
+collect
 
 for name in "${open_checks[@]}"; do
   echo "open step: $name (a listed miss)"

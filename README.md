@@ -103,8 +103,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the lock and function checks of both levels (design, testbench and,
-at the top, coverage and mutants), the testbench at `LANES = 2`, the flow of
-both levels at full size through routing and GDS, the early sign-off check on
+at the top, coverage and mutants) and the testbench at `LANES = 2` beside
+the flow of both levels at full size through routing and GDS, then the early sign-off check on
 each placed level, the floorplan, scan, legality and routed-level checks with
 their bad cases, and the equivalence of the last netlists with the RTL. It
 ends with a line `N passed, N failed`. The project's own sign-off scripts
