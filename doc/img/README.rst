@@ -1,7 +1,11 @@
 Layout pictures
 ===============
 
-Both pictures are drawn by ``make pictures`` from the highest-numbered stage DEF of each level.
+The pictures are drawn by ``make pictures`` from the highest-numbered stage DEF of each level.
 
-- ``opc_slice.png``: the routed slice (``6_final.def``).
-- ``opc_top.png``: the routed top with its eight slices as abstracts (``6_final.def``).
+- ``opc_slice.png``: the routed slice (``6_final.def``) with its wiring.
+- ``opc_top.png``: the routed top (``6_final.def``) at 4 pixels a um, with its eight slices as abstracts and
+  its logic cells alone (no wiring, fill or tap cells), so that the north strip's cells and the west end's
+  control block show.
+- ``opc_top_west.png``: a close view of the same top's west end (x from 0 to 160 um): the control block in
+  its fence beside the bus and JTAG pins, the west end of the north strip and slice 0.
