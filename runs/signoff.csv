@@ -25,26 +25,26 @@ opc_slice,timed_endpoints,49928
 opc_slice,wire_length_um,223585
 opc_top,bench_bist_cycles,3353
 opc_top,bench_fp32_cycles,256
-opc_top,bench_fp32_end_ns,9459
-opc_top,bench_fp32_start_ns,9240
+opc_top,bench_fp32_end_ns,9945
+opc_top,bench_fp32_start_ns,9727
 opc_top,bench_fp64_cycles,511
-opc_top,bench_fp64_end_ns,9896
-opc_top,bench_fp64_start_ns,9464
+opc_top,bench_fp64_end_ns,10382
+opc_top,bench_fp64_start_ns,9950
 opc_top,bench_latency_cycles,7
 opc_top,bench_pair_latency_cycles,8
 opc_top,bench_sfu_cycles,1021
-opc_top,bench_sfu_end_ns,10767
-opc_top,bench_sfu_start_ns,9901
-opc_top,cell_area_um2,7590.58
+opc_top,bench_sfu_end_ns,11254
+opc_top,bench_sfu_start_ns,10387
+opc_top,cell_area_um2,5558.1
 opc_top,core_area_um2,144952
 opc_top,die_area_um2,146169
-opc_top,excepted_endpoints,2318
+opc_top,excepted_endpoints,1950
 opc_top,exceptions,14
-opc_top,hold_slack_ns,0.005819
+opc_top,hold_slack_ns,0.007474
 opc_top,max_delays_ns,0.833
 opc_top,period_ns,0.833
-opc_top,power_mw,518.742
-opc_top,setup_slack_ns,0.000641
-opc_top,synth_cells,10302
-opc_top,timed_endpoints,93988
-opc_top,wire_length_um,815216
+opc_top,power_mw,516.077
+opc_top,setup_slack_ns,0.018913
+opc_top,synth_cells,11324
+opc_top,timed_endpoints,99575
+opc_top,wire_length_um,651562
