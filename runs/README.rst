@@ -142,3 +142,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die
      - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
+   * - R9
+     - 2c43d59
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +15.0 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 62.09% utilization
+     - `Flat timing, the top's stitching and the release run <r9_top.rst>`_
+   * - R9
+     - 2c43d59
+     - opc_top
+     - GDS, whole sign-off PASS
+     - +18.9 (sign-off)
+     - 0
+     - +7.5
+     - 58
+     - 0
+     - 146,169 um2 die
+     - `Flat timing, the top's stitching and the release run <r9_top.rst>`_
