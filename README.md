@@ -135,11 +135,11 @@ tell the chip and test teams how to use them.
 
 ## Continuous integration
 
-`make ci` ran on a clean clone of commit 75bb14c with an empty build folder
+`make ci` ran on a clean clone of commit 5de7bfe with an empty build folder
 and an empty HOME: 38 steps passed, 0 failed, none open, in 43 minutes
 (the function checks beside the flow, which took 13 minutes). Its routed
-top is byte for byte the release build's. The commits after 75bb14c change
-only this page.
+top is byte for byte the release build's. The commits after 5de7bfe change
+only run records, excerpts, the integration notes and this page.
 
 ## Where things are
 
