@@ -142,6 +142,17 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die
      - `Distribution tree, balanced clocks, test trees and fabric reset <r8_top.rst>`_
+   * - R9a (work build, not landed as a release)
+     - 5556ee1
+     - opc_top
+     - GDS, flat check only
+     - -6.5 (flat, SS; global route's first trial -151)
+     - 
+     - 
+     - 58
+     - 0
+     - flat timing missed; fixed in R9b and R9c
+     - `Flat timing, the top's stitching and the release run <r9_top.rst>`_
    * - R9
      - 2c43d59
      - opc_slice
