@@ -6,7 +6,9 @@ THREADS ?= 6
 # (tools/README.rst lists them) and writes into $(SYNTH_OUT).
 synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
-# Layout script in OpenROAD Tcl: $(call layout,SCRIPT,LOG)
+# Layout script in OpenROAD Tcl: $(call layout,SCRIPT,LOG). A script that
+# needs a step of the router's own commands sources $$ROUTER_STEPS.
+export ROUTER_STEPS := tools/router_steps.tcl
 layout = laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
 # Simulation and the equivalence check
