@@ -130,7 +130,7 @@ $(SLICE)/6_2_global_route.odb: $(SLICE)/global_route.sum
 	$(call layout,flow/slice/global_route.tcl,$(SLICE)/6_2_global_route.log)
 
 # Detailed route, which must end without violations
-$(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/route.tcl FORCE
+$(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/route.tcl $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(SLICE)/6_3_route.odb: $(SLICE)/route.sum

@@ -100,7 +100,7 @@ $(TOP)/place.def: $(TOP)/5_place.odb
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl flow/top/fence.tcl
 
 $(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_REPAIR) FORCE
+	flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sum
@@ -114,7 +114,7 @@ $(TOP)/5_2_grt.odb: $(TOP)/grt.sum
 	$(call layout,flow/top/global_route.tcl,$(TOP)/5_2_grt.log)
 
 # Fill and detailed route
-$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tcl FORCE
+$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tcl $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_3_route.odb: $(TOP)/route.sum
@@ -127,7 +127,7 @@ $(TOP)/5_3_route.odb: $(TOP)/route.sum
 TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
 $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	$(TOP_ECO) FORCE
+	$(TOP_ECO) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
@@ -137,7 +137,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
 	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)
 
 # Final database, netlist and timing on extracted wires
-$(TOP)/final.sum: $(TOP)/5_4_eco.odb $(TOP_CONFIG) $(TOP_READ) flow/top/finish.tcl flow/top/report.tcl FORCE
+$(TOP)/final.sum: $(TOP)/5_4_eco.odb $(TOP_CONFIG) $(TOP_READ) flow/top/finish.tcl flow/top/report.tcl $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum

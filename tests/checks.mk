@@ -28,11 +28,11 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 # Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
 	clock-reference slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
-	shift-power-opc_slice shift-power-opc_top
+	shift-power-opc_slice shift-power-opc_top openroad-commands
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad clock-reference-bad slvt-bad chains-bad utilization-bad \
-	shift-power-bad own-check-bad
+	shift-power-bad own-check-bad openroad-commands-bad
 
-.PHONY: own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
+.PHONY: openroad-commands openroad-commands-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
 	scan-flush xprop slvt chains utilization shift-power
 
 # A miss of a check whose key signoff/pending lists leaves it open, not
@@ -78,6 +78,21 @@ own-check-bad:
 	@$(call own_check_case,pending,slvt-case-missing,2)
 	@grep -q 'CANNOT RUN' $(CHECKS)/own_check_bad/slvt-case-missing_pending.log
 	@echo "own check runner keeps the listed miss open and fails the unlisted miss and the listed check that can't run"
+
+# The layout scripts and constraints outside tools/ hold OpenROAD's commands
+# and options only, as OpenROAD's help lists them; the bad case holds the
+# routed repair, extraction and check as release 1.0 wrote them.
+OPENROAD_COMMANDS_BAD := tests/cases/openroad_commands_bad
+
+openroad-commands:
+	@$(PYTHON) tests/checks/openroad_commands.py --exclude $(OPENROAD_COMMANDS_BAD)
+
+openroad-commands-bad:
+	@mkdir -p $(CHECKS)
+	@! $(PYTHON) tests/checks/openroad_commands.py --root $(OPENROAD_COMMANDS_BAD) > $(CHECKS)/openroad_commands_bad.log
+	@grep -q 'repair_routed_timing: not an OpenROAD command' $(CHECKS)/openroad_commands_bad.log
+	@grep -q 'extract_parasitics -for_timing' $(CHECKS)/openroad_commands_bad.log
+	@echo "OpenROAD command check fails on the router's own command and options"
 
 # Netlists of the layouts, and cell models from Liberty. The layouts are
 # read as they stand and never rebuilt from here, so a placed level's

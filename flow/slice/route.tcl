@@ -1,6 +1,7 @@
 # Slice detailed route
 
 source $::env(SLICE_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(SLICE_OUT)
 
 source flow/slice/read_cells.tcl
@@ -10,7 +11,7 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer \
   -output_drc $out/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_wiring
+check_routed_wiring
 
 write_db $out/6_3_route.odb
 write_def $out/6_3_route.def

@@ -1,6 +1,7 @@
 # Top clock tree, then setup and hold repair behind it at the slow and fast corners
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
@@ -18,8 +19,8 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer
 # give the mean arrival at the slice's registers as that delay, so the top's
 # registers arrive with the slices' mean. With the latest register there
 # instead, the top's registers came about 100 ps after the slices' mean.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size
 
 # The fabric and TAP trees serve only the control block. Their buffers are
 # held in its fence beside their registers: left free, the leaves of the

@@ -2,6 +2,7 @@
 # where the fast corner alone shows hold slack to spare
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 # Repair after routing times both corners in one session, where the port
@@ -17,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT)/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -10,6 +10,7 @@
 # finds it, the views' figure plus clock_swap_offset.
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/read_cells.tcl
@@ -19,7 +20,7 @@ read_db $out/5_3_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT)/rcx_patterns.rules
 
 source flow/top/clock_trim.tcl
 set summary [open [string map {.lib .clock} $::env(TOP_SLICE_LIB)]]

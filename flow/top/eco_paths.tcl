@@ -2,6 +2,7 @@
 # than the ECO's aim, found in a session with that corner alone
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/read_cells.tcl
@@ -11,7 +12,7 @@ read_db $out/5_4_eco_clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT)/rcx_patterns.rules
 
 set table [open $out/eco_endpoints.tsv w]
 puts $table "endpoint\tsetup_slack"

@@ -2,6 +2,7 @@
 # extracted wires, with hold left to the fast corner's step before it
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/read_cells.tcl
@@ -15,10 +16,8 @@ source $::env(KIT_RC)
 
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_opt_config -area_per_period $routed_area_per_period
-repair_routed_timing -skip_hold -all_gains -setup_margin $routed_setup_margin \
-  -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules" \
-  -route_args "-output_drc $out/5_4_eco_drc.rpt"
+repair_routed_setup $routed_setup_margin $routed_area_per_period \
+  "-ext_model_file $::env(KIT)/rcx_patterns.rules" "-output_drc $out/5_4_eco_drc.rpt"
 
 write_db $out/5_4_eco.odb
 write_def $out/5_4_eco.def

@@ -1,6 +1,7 @@
 # Top final database, with the router's check and timing on extracted wires
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
@@ -11,7 +12,7 @@ set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 
 check_placement -verbose
-detailed_route -check_only -output_drc $out/6_final_drc.rpt
+check_routed_rules $out/6_final_drc.rpt
 
 # The database and its DEF are written before extraction, which drops the
 # router's patches.
@@ -19,6 +20,6 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
 
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT)/rcx_patterns.rules
 set report $out/6_final.rpt
 source flow/top/report.tcl

@@ -1,6 +1,7 @@
 # Top fill and detailed route along the global routes
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
@@ -23,10 +24,8 @@ detailed_route -output_drc $out/5_3_route_drc.rpt -verbose 1
 # The top has over four times its cell area free, so a picosecond is
 # priced higher than the default, which stopped 21 ps short.
 set_dont_use $::env(TOP_DONT_USE)
-set_opt_config -area_per_period $routed_area_per_period
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules" \
-  -route_args "-output_drc $out/5_3_route_drc.rpt"
+repair_routed_paths $routed_setup_margin $routed_hold_margin $routed_area_per_period \
+  "-ext_model_file $::env(KIT)/rcx_patterns.rules" "-output_drc $out/5_3_route_drc.rpt"
 
 write_db $out/5_3_route.odb
 write_def $out/5_3_route.def

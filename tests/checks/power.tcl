@@ -9,6 +9,7 @@ foreach lib $::env(POWER_LIBS) {
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
 source $::env(KIT_RC)
+source $::env(ROUTER_STEPS)
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 } else {
@@ -34,7 +35,7 @@ set steps_per_ns [expr {[dict get {fs 1e6 ps 1e3 ns 1.0} $unit] / $step}]
 set begin [expr {round($begin_ns * $steps_per_ns)}]
 set end [expr {round($end_ns * $steps_per_ns)}]
 
-read_vcd -scope $::env(POWER_SCOPE) -nets -begin_time $begin -end_time $end $::env(POWER_VCD)
+read_activity_window $::env(POWER_SCOPE) $begin $end $::env(POWER_VCD)
 report_activity_annotation
 report_power
 report_power -format json > $::env(POWER_JSON)
