@@ -28,11 +28,11 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 # Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
 	clock-reference slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
-	shift-power-opc_slice shift-power-opc_top openroad-commands
+	shift-power-opc_slice shift-power-opc_top openroad-commands port-hold-buffers
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad clock-reference-bad slvt-bad chains-bad utilization-bad \
-	shift-power-bad own-check-bad openroad-commands-bad
+	shift-power-bad own-check-bad openroad-commands-bad port-hold-buffers-bad
 
-.PHONY: openroad-commands openroad-commands-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
+.PHONY: openroad-commands openroad-commands-bad port-hold-buffers port-hold-buffers-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
 	scan-flush xprop slvt chains utilization shift-power
 
 # A miss of a check whose key signoff/pending lists leaves it open, not
@@ -93,6 +93,34 @@ openroad-commands-bad:
 	@grep -q 'repair_routed_timing: not an OpenROAD command' $(CHECKS)/openroad_commands_bad.log
 	@grep -q 'extract_parasitics -for_timing' $(CHECKS)/openroad_commands_bad.log
 	@echo "OpenROAD command check fails on the router's own command and options"
+
+# Hold buffers behind the top's input ports: none may be one that hold could
+# do without, with the flow's hold margin kept in every mode at the slow and
+# fast corners. Top-level timing with the slices' views, one session each.
+PORT_HOLD := $(CHECKS)/port_hold
+PORT_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' $(TOP_CONFIG))
+PORT_HOLD_MODES := func shift capture bist tap
+
+port_hold_session = HOLD_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
+	HOLD_LIBS="$(if $(filter ss,$(2)),$(LIBS_SS),$(LIBS_FF)) $(if $(filter ss,$(2)),$(TOP_SLICE_LIB),$(TOP_SLICE_LIB_FF))" \
+	HOLD_DEF=$(TOP)/6_final.def HOLD_SDC=constraints/opc_top_$(1).sdc HOLD_SPEF=$(TOP)/opc_top_$(2).spef \
+	HOLD_OUT=$(PORT_HOLD)/$(1)_$(2).tsv timeout $(CHECK_SECONDS) $(call layout,tests/checks/port_hold_buffers.tcl,$(PORT_HOLD)/$(1)_$(2).log)
+
+port-hold-buffers: THREADS = $(CHECK_THREADS)
+port-hold-buffers:
+	@test -f $(TOP)/6_final.def || { echo "CANNOT RUN: the top is not routed"; exit 2; }
+	@test -n "$(PORT_HOLD_MARGIN)" || { echo "CANNOT RUN: no hold margin in $(TOP_CONFIG)"; exit 2; }
+	@rm -rf $(PORT_HOLD) && mkdir -p $(PORT_HOLD)
+	@$(foreach mode,$(PORT_HOLD_MODES),$(foreach corner,ss ff,$(call port_hold_session,$(mode),$(corner)) || exit 2;))
+	@$(PYTHON) tests/checks/port_hold_buffers.py --margin $(PORT_HOLD_MARGIN) $(PORT_HOLD)/*.tsv
+
+# Release 1.0's tables for three ports that could each lose a buffer
+port-hold-buffers-bad:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) tests/checks/port_hold_buffers.py --margin $(PORT_HOLD_MARGIN) tests/cases/port_hold_bad/*.tsv \
+		> $(CHECKS)/port_hold_bad.log; test $$? -eq 1
+	@grep -q '3 input ports could lose a hold buffer' $(CHECKS)/port_hold_bad.log
+	@echo "port hold-buffer check fails on release 1.0's tables: $$(grep 'could lose' $(CHECKS)/port_hold_bad.log)"
 
 # Netlists of the layouts, and cell models from Liberty. The layouts are
 # read as they stand and never rebuilt from here, so a placed level's

@@ -45,7 +45,7 @@ exit
 def run_openroad():
     exe = shutil.which('openroad')
     if not exe:
-        sys.exit('openroad_commands: FAIL openroad is not on PATH')
+        sys.exit('openroad commands: CANNOT RUN openroad is not on PATH')
     with tempfile.TemporaryDirectory() as tmp:
         script = os.path.join(tmp, 'h.tcl')
         with open(script, 'w') as f:
@@ -55,8 +55,8 @@ def run_openroad():
                            cwd=tmp)
     out = r.stdout
     if r.returncode != 0 or 'CMD ' not in out:
-        sys.exit('openroad_commands: FAIL openroad exited %d without a '
-                 'command list' % r.returncode)
+        sys.exit('openroad commands: CANNOT RUN openroad exited %d without '
+                 'a command list' % r.returncode)
     help_lines = [l for l in out.splitlines() if not l.startswith('CMD ')]
     known = {l[4:] for l in out.splitlines() if l.startswith('CMD ')}
     return '\n'.join(help_lines), known
@@ -233,14 +233,14 @@ def main():
         return 0
     helped = parse_help(help_txt)
     if len(helped) < 100:
-        print('openroad_commands: FAIL help listed only %d commands'
+        print('openroad commands: CANNOT RUN help listed only %d commands'
               % len(helped))
         return 2
 
     excludes = {os.path.normpath(e) for e in args.exclude + ['tools', 'build']}
     files = list(project_files(args.root, excludes))
     if not files:
-        print('openroad_commands: FAIL no Tcl or SDC file under %s'
+        print('openroad commands: CANNOT RUN no Tcl or SDC file under %s'
               % args.root)
         return 2
     sourced = set()
@@ -251,7 +251,7 @@ def main():
                 sourced.add(m.group(1))
     for s in sorted(sourced):
         if not os.path.exists(s):
-            print('openroad_commands: FAIL sourced file %s is missing' % s)
+            print('openroad commands: CANNOT RUN sourced file %s is missing' % s)
             return 2
     # Procedures of the project's own, those of its tools folder (the steps
     # that hold the router's own commands) among them, and of sourced files
@@ -291,16 +291,17 @@ def main():
                         re.match(r'^[a-z][a-z0-9_]*(::[a-z0-9_]+)*$', base):
                     faults.append('%s:%d: %s: not an OpenROAD command'
                                   % (rel, n, base))
-    print('openroad_commands: %d files, %d calls of OpenROAD commands, '
+    print('openroad commands: %d files, %d calls of OpenROAD commands, '
           '%d with options passed by variable' % (len(files), counted,
                                                   vararg))
     for f in faults:
         print('  ' + f)
     if faults:
-        print('openroad_commands: FAIL %d command or option uses outside '
+        print('openroad commands: %d command or option uses outside '
               "OpenROAD's help" % len(faults))
+        print('openroad commands: MISS')
         return 1
-    print('openroad_commands: PASS')
+    print('openroad commands: PASS')
     return 0
 
 
