@@ -21,13 +21,33 @@ proc build_clock_tree {max_skew args} {
 }
 
 # Setup and hold repair on the routed database, extracted and routed again
-# after each round. AREA_PER_PERIOD prices a picosecond of slack in cell
+# after each round. Hold repair pads only the ends that miss the margin. AREA_PER_PERIOD prices a picosecond of slack in cell
 # area; EXTRACT_ARGS and ROUTE_ARGS pass OpenROAD options of extraction and
 # detailed routing.
 proc repair_routed_paths {setup_margin hold_margin area_per_period extract_args route_args} {
   set_opt_config -area_per_period $area_per_period
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_args -route_args $route_args
+    -hold_args -hold_missed_only -extract_args $extract_args -route_args $route_args
+}
+
+# Timing repair that pads only the ends that miss the hold margin. By
+# default the router's hold repair also keeps slack in hand at ends that
+# already meet it, which put thousands of hold buffers on port inputs and
+# slice outputs with tens of ps to spare. ARGS are OpenROAD's repair_timing
+# options.
+proc repair_timing_to_margin {args} {
+  if {"-setup" in $args && "-hold" ni $args} {
+    repair_timing {*}$args
+  } else {
+    repair_timing {*}$args -hold_missed_only
+  }
+}
+
+# Cells that hold repair alone may use, freed from the dont-use list;
+# later steps leave their size alone but may take them out.
+proc reserve_hold_cells {cells} {
+  unset_dont_use $cells
+  set_hold_only $cells
 }
 
 # Setup repair alone on the routed database, taking every gain, however
