@@ -32,10 +32,15 @@ def read_table(path):
                 raise ValueError('%s:%d: unparsed line' % (path, n))
             name, port, slack, delay = parts
             slack = float(slack)
+            delay = float(delay)
             # An unconstrained path reads as a huge slack
             if not math.isfinite(slack) or abs(slack) > 1e6:
                 slack = math.inf
-            rows[name] = (port, slack, float(delay))
+            if math.isnan(delay):
+                if slack != math.inf:
+                    raise ValueError('%s:%d: slack without a delay' % (path, n))
+                delay = 0.0
+            rows[name] = (port, slack, delay)
     return rows
 
 

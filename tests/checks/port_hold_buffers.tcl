@@ -49,10 +49,14 @@ foreach bterm [$block getBTerms] {
       # Slack through the buffer, and the least of its rise and fall delays
       set y [get_pins $name/Y]
       set a [get_pins $name/A]
+      # A buffer that a constant holds still has no arrival in this mode
       set slack [get_property $y slack_min]
-      set delay [expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise], \
-        [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
-      puts $out [format "%s\t%s\t%.3f\t%.3f" $name $port $slack $delay]
+      if {[catch {expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise], \
+          [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}} delay]} {
+        puts $out [format "%s\t%s\tinf\tnan" $name $port]
+      } else {
+        puts $out [format "%s\t%s\t%.3f\t%.3f" $name $port $slack $delay]
+      }
       incr found
     }
   }
