@@ -100,31 +100,32 @@ $(TOP)/place.def: $(TOP)/5_place.odb
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl flow/top/fence.tcl
 
 $(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
+	flow/top/cts.tcl flow/top/clock_trim.tcl flow/top/hold_recovery.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sum
 	$(call layout,flow/top/cts.tcl,$(TOP)/5_1_cts.log)
 
 # Global route, repaired on its wires
-$(TOP)/grt.sum: $(TOP)/5_1_cts.odb $(TOP_CONFIG) $(TOP_READ) flow/top/global_route.tcl $(TOP_REPAIR) FORCE
+$(TOP)/grt.sum: $(TOP)/5_1_cts.odb $(TOP_CONFIG) $(TOP_READ) flow/top/global_route.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_2_grt.odb: $(TOP)/grt.sum
 	$(call layout,flow/top/global_route.tcl,$(TOP)/5_2_grt.log)
 
 # Fill and detailed route
-$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tcl $(ROUTER_STEPS) FORCE
+$(TOP)/route.sum: $(TOP)/5_2_grt.odb $(TOP_CONFIG) $(TOP_READ) flow/top/route.tcl FORCE
 	$(content_sum)
 
 $(TOP)/5_3_route.odb: $(TOP)/route.sum
 	$(call layout,flow/top/route.tcl,$(TOP)/5_3_route.log)
 
 # Routed ECO, each step in a session of one corner: the top's clock leaves
-# brought to the slices' mean by flavour swaps at the slow corner, the late
-# endpoints at the slow corner, their spare hold buffers taken out at the
-# fast corner, then setup repair at the slow corner
-TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
+# brought to the slices' mean by flavour swaps at the slow corner, hold
+# repair at the fast corner, the late endpoints at the slow corner, their
+# spare hold buffers taken out at the fast corner, then setup repair at the
+# slow corner
+TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/top/hold_recovery.tcl flow/top/route_repair.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
 $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	$(TOP_ECO) $(ROUTER_STEPS) FORCE
@@ -132,6 +133,7 @@ $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
 	$(call layout,flow/top/eco_clock.tcl,$(TOP)/5_4_eco_clock.log)
+	$(call layout,flow/top/route_repair.tcl,$(TOP)/5_4_repair.log)
 	$(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths.log)
 	$(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold.log)
 	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)

@@ -116,6 +116,12 @@ set clock_swap_offset 7.0
 # Repair after the tree, in ps
 set setup_margin 15
 set hold_margin 8
+
+# Hold repair takes the kit's delay cells of RVT, which give about twice
+# the delay per area of BUFx2 and BUFx4 at both corners. The platform's
+# dont-use pattern *xp* bars them with the weak fractional-drive cells, so
+# they are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set routed_setup_margin 5
 set routed_hold_margin 5
 set routed_area_per_period 20

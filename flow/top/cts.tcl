@@ -11,6 +11,7 @@ source $::env(KIT_RC)
 set_wire_rc -clock -layer $clock_wire_layer
 
 set_dont_use $::env(TOP_DONT_USE)
+reserve_hold_cells [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
 # Clock trees. The slices are hardened blocks with trees of their own, so
@@ -56,10 +57,7 @@ source flow/top/fence.tcl
 hold_fence_buffers $block west_end
 detailed_placement
 
-# Port budgets count from the mean arrival at the top's registers, which
-# exists only now, so the constraints are read again over the tree.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # Top leaves that run ahead of the slices' registers get buffers in front
@@ -72,8 +70,25 @@ trim_top_leaves $block slow $slice_mean $clock_trim_tolerance $clock_trim_buffer
 hold_fence_buffers $block west_end
 detailed_placement
 
+# Port budgets count from the mean arrival at the top's registers, which
+# exists only once the tree is built and trimmed, so the constraints are
+# read again over the trimmed tree, as later stages read them.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 set repair_checks {-setup -hold}
+source flow/top/repair.tcl
+
+# The repair leaves some input paths 20 to 45 ps past the hold margin in
+# its own timing, where a path padded in one pass took another buffer in a
+# later one. Such buffers go again here, and hold is then repaired once
+# more in each setting for any path that the removals took below the
+# margin.
+source flow/top/hold_recovery.tcl
+recover_hold_buffers $hold_margin
+estimate_parasitics -placement
+set repair_checks -hold
 source flow/top/repair.tcl
 hold_fence_buffers $block west_end
 detailed_placement

@@ -5,15 +5,13 @@ source $::env(TOP_CONFIG)
 source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
-# Repair after routing times both corners in one session, where the port
-# budgets of the fast corner follow the slow tree. It padded input paths
-# with up to eight hold buffers that a session of the fast corner alone,
-# as sign-off runs it, finds 80 ps more than hold needs, and those paths
-# then missed setup at the slow corner by up to 7 ps.
+# Hold repair before the routed swaps can leave late paths with hold
+# buffers that the fast corner alone, as sign-off runs it, does not need,
+# and those paths then miss setup at the slow corner.
 source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs ff
-read_db $out/5_4_eco_clock.odb
+read_db $out/5_4_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -85,6 +83,34 @@ while {[gets $table line] >= 0} {
 }
 close $table
 puts "ECO removed $removed hold buffers"
+
+# Hold buffers behind the input ports that the routed top at the fast
+# corner no longer needs with the tree stage's margin kept. The tree stage
+# judged them on estimated wires and an unrouted tree, and about 50 ports
+# came out with a buffer to spare. Most spare first, each checked again
+# before it goes.
+source flow/top/hold_recovery.tcl
+set ranked {}
+foreach name [input_hold_buffers $block] {
+  set spare [hold_spare $name]
+  if {$spare >= $hold_margin} {
+    lappend ranked [list $spare $name]
+  }
+}
+set port_removed 0
+foreach candidate [lsort -real -decreasing -index 0 $ranked] {
+  set name [lindex $candidate 1]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [hold_spare $name] < $hold_margin} {
+    continue
+  }
+  foreach pin {A Y} {
+    lappend touched [[[$inst findITerm $pin] getNet] getName]
+  }
+  remove_buffers $name
+  incr port_removed
+}
+puts "ECO removed $port_removed hold buffers behind input ports"
 
 # The removed buffers' sites are filled again, and the nets that they
 # joined are routed afresh.

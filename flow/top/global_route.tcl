@@ -1,6 +1,7 @@
 # Top global route, with repair on its wires, judged for overflow and timing before detailed routing
 
 source $::env(TOP_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
@@ -11,6 +12,7 @@ set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 
 set_dont_use $::env(TOP_DONT_USE)
+reserve_hold_cells [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer $route_adjustment
 

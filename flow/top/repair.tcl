@@ -5,16 +5,16 @@
 # the checks, -setup alone or -setup -hold.
 
 repair_design
-repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
 
 set_case_analysis 1 [get_ports test_mode]
-repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
 
 if {"-hold" in $repair_checks} {
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing_to_margin -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
 }
 
 set_case_analysis 0 [get_ports test_mode]
-repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin {*}$repair_checks -setup_margin $setup_margin -hold_margin $hold_margin

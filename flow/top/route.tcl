@@ -1,7 +1,6 @@
 # Top fill and detailed route along the global routes
 
 source $::env(TOP_CONFIG)
-source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
@@ -19,13 +18,6 @@ check_placement -verbose
 
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/5_3_route_drc.rpt -verbose 1
-
-# Setup and hold repair on extracted wires, routed again after each round.
-# The top has over four times its cell area free, so a picosecond is
-# priced higher than the default, which stopped 21 ps short.
-set_dont_use $::env(TOP_DONT_USE)
-repair_routed_paths $routed_setup_margin $routed_hold_margin $routed_area_per_period \
-  "-ext_model_file $::env(KIT)/rcx_patterns.rules" "-output_drc $out/5_3_route_drc.rpt"
 
 write_db $out/5_3_route.odb
 write_def $out/5_3_route.def

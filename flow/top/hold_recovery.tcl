@@ -1,0 +1,80 @@
+# Hold buffers that the tree stage's repair left with slack to spare
+
+# Least of a hold buffer's rise and fall delays, and the worst hold slack
+# through its output less that delay
+proc hold_spare {name} {
+  set y [get_pins $name/Y]
+  set a [get_pins $name/A]
+  if {[catch {expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise], \
+      [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}} delay]} {
+    return -1e9
+  }
+  return [expr {[get_property $y slack_min] - $delay}]
+}
+
+# Names of the hold buffers reached from the input ports through buffers alone
+proc input_hold_buffers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+        if {[string match hold* [$inst getName]]} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# recover_hold_buffers MARGIN: takes out, one at a time and the most spare
+# first, every hold buffer whose removal keeps MARGIN of hold slack at
+# both corners, functional, capture and shift settings alike. Candidates
+# are read in each setting; removals are checked again in the functional
+# one, since timing is updated after each and paths share buffers.
+proc recover_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set names [lmap inst [get_cells hold*] {get_full_name $inst}]
+  set spare [dict create]
+  foreach name $names {
+    dict set spare $name 1e9
+  }
+  foreach setting {{1 0} {1 1} {0 0}} {
+    lassign $setting test_mode scan_en
+    set_case_analysis $test_mode [get_ports test_mode]
+    set_case_analysis $scan_en [get_ports scan_en]
+    foreach name $names {
+      dict set spare $name [expr {min([dict get $spare $name], [hold_spare $name])}]
+    }
+  }
+  set ranked {}
+  dict for {name value} $spare {
+    if {$value >= $margin} {
+      lappend ranked [list $value $name]
+    }
+  }
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $ranked] {
+    set name [lindex $candidate 1]
+    if {[$block findInst $name] eq "NULL" || [hold_spare $name] < $margin} {
+      continue
+    }
+    remove_buffers $name
+    incr removed
+  }
+  puts "Hold recovery: $removed of [llength $names] hold buffers taken out, [llength $ranked] had spare slack"
+}
