@@ -175,3 +175,36 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die
      - `Flat timing, the top's stitching and the release run <r9_top.rst>`_
+   * - R10 E1 to E7 (work builds, not landed as releases)
+     - 41c3e98 (E7)
+     - opc_top
+     - GDS; sign-off slack and electrical, flat and port hold checks
+     - +24.8 (sign-off, E7)
+     - 0
+     - +3.7
+     -
+     - 0
+     - cell area 5,091 (E1) to 4,597 (E7) um2
+     - `The top's hold buffers, and the router's own commands in tools/ <r10_top.rst>`_
+   * - R10
+     - 41c3e98
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +15.0 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 62.09% utilization, layout byte-equal to R9
+     - `The top's hold buffers, and the router's own commands in tools/ <r10_top.rst>`_
+   * - R10
+     - 41c3e98
+     - opc_top
+     - GDS, whole sign-off PASS
+     - +24.8 (sign-off)
+     - 0
+     - +3.7
+     - 1,057
+     - 0
+     - 146,169 um2 die, 4,597.1 um2 cells
+     - `The top's hold buffers, and the router's own commands in tools/ <r10_top.rst>`_
