@@ -35,16 +35,16 @@ opc_top,bench_pair_latency_cycles,8
 opc_top,bench_sfu_cycles,1021
 opc_top,bench_sfu_end_ns,11254
 opc_top,bench_sfu_start_ns,10387
-opc_top,cell_area_um2,5558.1
+opc_top,cell_area_um2,4597.09
 opc_top,core_area_um2,144952
 opc_top,die_area_um2,146169
 opc_top,excepted_endpoints,1950
 opc_top,exceptions,14
-opc_top,hold_slack_ns,0.007474
+opc_top,hold_slack_ns,0.003669
 opc_top,max_delays_ns,0.833
 opc_top,period_ns,0.833
-opc_top,power_mw,516.077
-opc_top,setup_slack_ns,0.018913
+opc_top,power_mw,513.184
+opc_top,setup_slack_ns,0.024849
 opc_top,synth_cells,11324
 opc_top,timed_endpoints,99575
-opc_top,wire_length_um,651562
+opc_top,wire_length_um,634408
