@@ -21,8 +21,8 @@ tree of run R8 names R7 and review rows 28 to 30 and 35 to 39; runs R9 and
 R10 changed no RTL). Both levels are routed to GDS at 1.2 GHz with their
 hand-off views. The figures below come from the release run of 1.1 (run
 R10, its record in `runs/r10_top.rst`): the slice passed 28 checks and the
-top 29, with the rest not applicable (the kit has no antenna rules and
-nothing is frozen or rebuilt). The slice's layout is byte-equal to release
+top 29, with the rest not applicable (the kit has no antenna rules,
+nothing is frozen or rebuilt, and no fault or record item applies). The slice's layout is byte-equal to release
 1.0's. The top's standard cells take 4,597 um2 against a goal of 5,000
 (1.0: 5,558), and no input port keeps a hold buffer that it could lose.
 Flat timing across both levels meets setup by 15.2 ps at SS and hold by
