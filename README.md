@@ -164,13 +164,11 @@ tell the chip and test teams how to use them.
 
 The CI sequence runs the function checks and the two-lane testbench beside
 the flow, and after the flow the early checks of both levels, two lanes of
-netlist checks and the other steps side by side. A clean-clone run of that
-sequence at 5 + 3 threads, with an empty HOME, took 38 minutes (41 steps
-passed; the one miss was the port hold-buffer check on release 1.0's
-layout, which the flow of release 1.1 fixes); at the default 8 + 6 threads
-it is estimated at about 26 minutes from its step times, against 43 for
-the earlier sequence. The release run's own checks ran every CI check on
-the release build, and all passed.
+netlist checks and the other steps side by side. `make ci` ran on a clean
+clone of commit 4fd3ec4 with an empty build folder and an empty HOME at the
+default 8 + 6 threads: 42 steps passed, 0 failed, none open, in 29 minutes
+(43 for the earlier sequence). Its routed top is byte for byte the release
+build's. The commits after 4fd3ec4 change only this page.
 
 ## Where things are
 
