@@ -9,7 +9,7 @@ that names a command is compared with what OpenROAD's own `help` lists:
   it (a word '-name' up to the end of the statement, nested brackets skipped)
   is one of the options that the help gives for it;
 * a word that is a Tcl built-in, a procedure defined in the project's files or
-  in a file that they source by absolute path (the sign-off helper), or a
+  in a file that they source by absolute path (the sign-off command's SDC procedures), or a
   command of OpenROAD's own namespaces passes;
 * any other command word that the running OpenROAD build knows of fails, as
   does any option that its help does not give.
