@@ -23,9 +23,13 @@ proc build_clock_tree {max_skew args} {
 # Setup and hold repair on the routed database, extracted and routed again
 # after each round. Hold repair pads only the ends that miss the margin. AREA_PER_PERIOD prices a picosecond of slack in cell
 # area; EXTRACT_ARGS and ROUTE_ARGS pass OpenROAD options of extraction and
-# detailed routing.
-proc repair_routed_paths {setup_margin hold_margin area_per_period extract_args route_args} {
+# detailed routing. With EXACT set, every net is extracted as exactly as a
+# written parasitics file is, not only those near the worst slack.
+proc repair_routed_paths {setup_margin hold_margin area_per_period extract_args route_args {exact 0}} {
   set_opt_config -area_per_period $area_per_period
+  if {$exact} {
+    lappend extract_args -exact
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -hold_args -hold_missed_only -extract_args $extract_args -route_args $route_args
 }
