@@ -41,14 +41,19 @@ proc input_hold_buffers {block} {
   return [lsort -unique $found]
 }
 
-# recover_hold_buffers MARGIN: takes out, one at a time and the most spare
+# recover_hold_buffers MARGIN ?CANDIDATES?: takes out, one at a time and the most spare
 # first, every hold buffer whose removal keeps MARGIN of hold slack at
-# both corners, functional, capture and shift settings alike. Candidates
+# every corner loaded, functional, capture and shift settings alike. Candidates
 # are read in each setting; removals are checked again in the functional
-# one, since timing is updated after each and paths share buffers.
-proc recover_hold_buffers {margin} {
+# one, since timing is updated after each and paths share buffers. The
+# nets that the removed buffers joined are kept in ::hold_recovery_nets.
+# CANDIDATES, where given, limits the buffers that may go.
+proc recover_hold_buffers {margin {candidates *}} {
   set block [ord::get_db_block]
   set names [lmap inst [get_cells hold*] {get_full_name $inst}]
+  if {$candidates ne "*"} {
+    set names [lmap name $names {expr {$name in $candidates ? $name : [continue]}}]
+  }
   set spare [dict create]
   foreach name $names {
     dict set spare $name 1e9
@@ -57,8 +62,13 @@ proc recover_hold_buffers {margin} {
     lassign $setting test_mode scan_en
     set_case_analysis $test_mode [get_ports test_mode]
     set_case_analysis $scan_en [get_ports scan_en]
+    # A buffer that a constant holds still in this setting has no arrival,
+    # and no path there needs it
     foreach name $names {
-      dict set spare $name [expr {min([dict get $spare $name], [hold_spare $name])}]
+      set value [hold_spare $name]
+      if {$value > -1e8} {
+        dict set spare $name [expr {min([dict get $spare $name], $value)}]
+      }
     }
   }
   set ranked {}
@@ -72,6 +82,9 @@ proc recover_hold_buffers {margin} {
     set name [lindex $candidate 1]
     if {[$block findInst $name] eq "NULL" || [hold_spare $name] < $margin} {
       continue
+    }
+    foreach pin {A Y} {
+      lappend ::hold_recovery_nets [[[[$block findInst $name] findITerm $pin] getNet] getName]
     }
     remove_buffers $name
     incr removed

@@ -30,7 +30,7 @@ export SLICE_CONFIG
 export SLICE_SDC
 
 .PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-cts \
-	slice-global-route slice-route slice-final slice-gds slice-views slice-timing slice-route-timing \
+	slice-global-route slice-route slice-route-repair slice-final slice-gds slice-views slice-timing slice-route-timing \
 	slice-check opc_slice-check slice-check-bad
 
 slice: slice-views slice-timing slice-route-timing slice-check
@@ -42,6 +42,7 @@ slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_1_cts.odb
 slice-global-route: $(SLICE)/6_2_global_route.odb
 slice-route: $(SLICE)/6_3_route.odb
+slice-route-repair: $(SLICE)/6_5_recover.odb
 slice-final: $(SLICE)/6_final.odb
 slice-gds: $(SLICE)/final.gds
 
@@ -113,7 +114,8 @@ $(SLICE)/5_place_%.rpt: $(SLICE)/5_place.odb constraints/opc_slice_%.sdc $(SLICE
 	SLICE_MODE=$* $(call layout,flow/slice/timing.tcl,$(SLICE)/timing_$*.log)
 
 # Clock tree with setup and hold repair at both corners
-$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/cts.tcl FORCE
+$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/cts.tcl flow/hold_recovery.tcl \
+	$(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(SLICE)/6_1_cts.odb: $(SLICE)/cts.sum
@@ -123,7 +125,7 @@ $(SLICE)/6_1_cts.odb: $(SLICE)/cts.sum
 # here: the router stops on a route that overflows, so detailed routing
 # starts only from one without.
 $(SLICE)/global_route.sum: $(SLICE)/6_1_cts.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/global_route.tcl \
-	FORCE
+	$(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(SLICE)/6_2_global_route.odb: $(SLICE)/global_route.sum
@@ -136,8 +138,22 @@ $(SLICE)/route.sum: $(SLICE)/6_2_global_route.odb $(SLICE_CONFIG) $(SLICE_READ) 
 $(SLICE)/6_3_route.odb: $(SLICE)/route.sum
 	$(call layout,flow/slice/route.tcl,$(SLICE)/6_3_route.log)
 
+# Hold on the routed slice: buffers that the extracted routes do not need
+# go, the fast corner alone repairs the ends under the margin, and any
+# buffer that its repair left spare goes again
+$(SLICE)/route_repair.sum: $(SLICE)/6_3_route.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/route_recover.tcl \
+	flow/slice/route_spare_slow.tcl flow/hold_recovery.tcl flow/slice/route_repair.tcl $(ROUTER_STEPS) FORCE
+	$(content_sum)
+
+$(SLICE)/6_5_recover.odb: $(SLICE)/route_repair.sum
+	RECOVER_FROM=6_3_route RECOVER_TO=6_4_recover $(call layout,flow/slice/route_spare_slow.tcl,$(SLICE)/6_4_spare_slow.log)
+	RECOVER_FROM=6_3_route RECOVER_TO=6_4_recover $(call layout,flow/slice/route_recover.tcl,$(SLICE)/6_4_recover.log)
+	$(call layout,flow/slice/route_repair.tcl,$(SLICE)/6_4_repair.log)
+	RECOVER_FROM=6_4_repair RECOVER_TO=6_5_recover $(call layout,flow/slice/route_spare_slow.tcl,$(SLICE)/6_5_spare_slow.log)
+	RECOVER_FROM=6_4_repair RECOVER_TO=6_5_recover $(call layout,flow/slice/route_recover.tcl,$(SLICE)/6_5_recover.log)
+
 # Fill, the final database and its netlist
-$(SLICE)/final.sum: $(SLICE)/6_3_route.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/finish.tcl FORCE
+$(SLICE)/final.sum: $(SLICE)/6_5_recover.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/finish.tcl FORCE
 	$(content_sum)
 
 $(SLICE)/6_final.odb: $(SLICE)/final.sum

@@ -100,7 +100,7 @@ $(TOP)/place.def: $(TOP)/5_place.odb
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl flow/top/fence.tcl
 
 $(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/cts.tcl flow/top/clock_trim.tcl flow/top/hold_recovery.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
+	flow/top/cts.tcl flow/top/clock_trim.tcl flow/hold_recovery.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sum
@@ -125,7 +125,7 @@ $(TOP)/5_3_route.odb: $(TOP)/route.sum
 # repair at the fast corner, the late endpoints at the slow corner, their
 # spare hold buffers taken out at the fast corner, then setup repair at the
 # slow corner
-TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/top/hold_recovery.tcl flow/top/route_repair.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
+TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/hold_recovery.tcl flow/top/route_repair.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
 $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	$(TOP_ECO) $(ROUTER_STEPS) FORCE

@@ -73,6 +73,13 @@ set macro_clock_gate ICGx4_ASAP7_75t_R
 # that flat timing at the top reads worse than the block alone.
 set setup_margin 10
 set hold_margin 6
+
+# Hold repair takes the kit's delay cells of RVT, which give about twice
+# the delay per area of BUFx2 and BUFx4 at both corners. The platform's
+# dont-use pattern *xp* bars them with the weak fractional-drive cells, so
+# they are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set routed_area_per_period 20
 # Share of the slew limit, in percent, kept in hand after the last hold repair
 set slew_margin 10
 

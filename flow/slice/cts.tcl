@@ -1,6 +1,7 @@
 # Slice clock tree on core_clk, then setup and hold repair at both corners
 
 source $::env(SLICE_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(SLICE_OUT)
 
 source flow/slice/read_cells.tcl
@@ -12,6 +13,7 @@ read_db $out/5_place.odb
 read_sdc $::env(SLICE_SDC)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)
+reserve_hold_cells [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The platform's clock wire estimate is nearly three times M5's resistance,
@@ -103,17 +105,31 @@ repair_timing -setup -setup_margin $setup_margin
 # then shift, where the scan paths from QN to SI are timed, then functional.
 # Left free instead, the pins would be timed as data, and hold repair would
 # pad the scan enable's tree until it missed setup by a cycle.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 
 # Hold padding on the input ports can overshoot into their setup window,
 # which is narrow, so setup is repaired once more and hold checked again.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
+
+# Buffers that a later pass made redundant go again, since each pass pads
+# its own setting's paths and a buffer put in for one can end past the
+# margin once another pass has padded a shared stretch. Hold is then
+# repaired once more in each setting for any path the removals took below
+# the margin.
+source flow/hold_recovery.tcl
+recover_hold_buffers $hold_margin
+estimate_parasitics -placement
+foreach setting {{1 0} {1 1} {0 0}} {
+  set_case_analysis [lindex $setting 0] [get_ports test_mode]
+  set_case_analysis [lindex $setting 1] [get_ports scan_en]
+  repair_timing_to_margin -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

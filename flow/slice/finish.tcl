@@ -5,7 +5,7 @@ set out $::env(SLICE_OUT)
 
 source flow/slice/read_cells.tcl
 read_slice_lefs
-read_db $out/6_3_route.odb
+read_db $out/6_5_recover.odb
 
 # Every row is filled, with decap where it fits.
 filler_placement $fill_cells

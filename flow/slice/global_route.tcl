@@ -1,6 +1,7 @@
 # Slice global route, with setup and hold repair on the routed estimates
 
 source $::env(SLICE_CONFIG)
+source $::env(ROUTER_STEPS)
 set out $::env(SLICE_OUT)
 
 source flow/slice/read_cells.tcl
@@ -14,6 +15,7 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)
+reserve_hold_cells [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer $routing_adjustment
 
@@ -26,17 +28,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 
 # Hold padding on the input ports can overshoot into their setup window,
 # which is narrow, so setup is repaired once more and hold checked again.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 
 # Hold repair sizes its buffers for delay, not for the load behind them, and
 # one that took over a macro's write-mask net left a 0.35 ns edge at SS. Slew
@@ -49,7 +51,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_to_margin -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

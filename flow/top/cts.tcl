@@ -85,7 +85,7 @@ source flow/top/repair.tcl
 # later one. Such buffers go again here, and hold is then repaired once
 # more in each setting for any path that the removals took below the
 # margin.
-source flow/top/hold_recovery.tcl
+source flow/hold_recovery.tcl
 recover_hold_buffers $hold_margin
 estimate_parasitics -placement
 set repair_checks -hold

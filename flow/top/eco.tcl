@@ -89,7 +89,7 @@ puts "ECO removed $removed hold buffers"
 # judged them on estimated wires and an unrouted tree, and about 50 ports
 # came out with a buffer to spare. Most spare first, each checked again
 # before it goes.
-source flow/top/hold_recovery.tcl
+source flow/hold_recovery.tcl
 set ranked {}
 foreach name [input_hold_buffers $block] {
   set spare [hold_spare $name]
