@@ -28,11 +28,12 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 # Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
 	clock-reference slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
-	shift-power-opc_slice shift-power-opc_top openroad-commands port-hold-buffers
+	shift-power-opc_slice shift-power-opc_top openroad-commands port-hold-buffers slice-hold-buffers
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad clock-reference-bad slvt-bad chains-bad utilization-bad \
-	shift-power-bad own-check-bad openroad-commands-bad port-hold-buffers-bad
+	shift-power-bad own-check-bad openroad-commands-bad port-hold-buffers-bad slice-hold-buffers-bad
 
-.PHONY: openroad-commands openroad-commands-bad port-hold-buffers port-hold-buffers-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
+.PHONY: openroad-commands openroad-commands-bad port-hold-buffers port-hold-buffers-bad slice-hold-buffers \
+	slice-hold-buffers-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
 	scan-flush xprop slvt chains utilization shift-power
 
 # A miss of a check whose key signoff/pending lists leaves it open, not
@@ -121,6 +122,46 @@ port-hold-buffers-bad:
 		> $(CHECKS)/port_hold_bad.log; test $$? -eq 1
 	@grep -q '3 input ports could lose a hold buffer' $(CHECKS)/port_hold_bad.log
 	@echo "port hold-buffer check fails on release 1.0's tables: $$(grep 'could lose' $(CHECKS)/port_hold_bad.log)"
+
+# Hold buffers of the routed slice: none may be one that hold could do
+# without, with the slice's hold margin kept in every mode at the slow and
+# fast corners, one session each
+SLICE_HOLD := $(CHECKS)/slice_hold
+SLICE_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' $(SLICE_CONFIG))
+SLICE_HOLD_MODES := func shift capture bist
+
+slice_hold_session = HOLD_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
+	HOLD_LIBS="$(if $(filter ss,$(2)),$(LIBS_SS),$(LIBS_FF)) $(MACRO_LIBS)" \
+	HOLD_DEF=$(SLICE)/6_final.def HOLD_SDC=constraints/opc_slice_$(1).sdc HOLD_SPEF=$(SLICE)/opc_slice_$(2).spef \
+	HOLD_OUT=$(SLICE_HOLD)/$(1)_$(2).tsv HOLD_PATHS=$(if $(SLICE_HOLD_PATHS),$(SLICE_HOLD)/$(1)_$(2).paths) \
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/slice_hold_buffers.tcl,$(SLICE_HOLD)/$(1)_$(2).log)
+
+slice-hold-buffers: THREADS = $(CHECK_THREADS)
+slice-hold-buffers:
+	@test -f $(SLICE)/6_final.def || { echo "CANNOT RUN: the slice is not routed"; exit 2; }
+	@test -n "$(SLICE_HOLD_MARGIN)" || { echo "CANNOT RUN: no hold margin in $(SLICE_CONFIG)"; exit 2; }
+	@rm -rf $(SLICE_HOLD) && mkdir -p $(SLICE_HOLD)
+	@$(foreach mode,$(SLICE_HOLD_MODES),$(foreach corner,ss ff,start=$$(date +%s%N); \
+		( $(call slice_hold_session,$(mode),$(corner)) ) || { echo "CANNOT RUN: session $(mode)_$(corner) failed"; exit 2; }; \
+		echo "slice hold buffers: session $(mode)_$(corner) $$(( ($$(date +%s%N) - start) / 1000000 )) ms";))
+	@$(PYTHON) tests/checks/slice_hold_buffers.py --margin $(SLICE_HOLD_MARGIN) --modes $(SLICE_HOLD_MODES) \
+		--corners ss ff -- $(SLICE_HOLD)/*.tsv
+
+# Five buffers of release 1.1's slice, three of which could each go, and a
+# table with a line cut short, which must not be judged
+SLICE_HOLD_BAD := $(CHECKS)/slice_hold_bad
+
+slice-hold-buffers-bad:
+	@rm -rf $(SLICE_HOLD_BAD) && mkdir -p $(SLICE_HOLD_BAD)/cut
+	@$(PYTHON) tests/checks/slice_hold_buffers.py --margin $(SLICE_HOLD_MARGIN) --modes $(SLICE_HOLD_MODES) \
+		--corners ss ff -- tests/cases/slice_hold_bad/*.tsv > $(SLICE_HOLD_BAD)/verdict.log; test $$? -eq 1
+	@grep -q '3 of 5 hold buffers could each go' $(SLICE_HOLD_BAD)/verdict.log
+	@cp tests/cases/slice_hold_bad/*.tsv $(SLICE_HOLD_BAD)/cut
+	@sed -i '3s/\t[^\t]*$$//' $(SLICE_HOLD_BAD)/cut/shift_ff.tsv
+	@$(PYTHON) tests/checks/slice_hold_buffers.py --margin $(SLICE_HOLD_MARGIN) --modes $(SLICE_HOLD_MODES) \
+		--corners ss ff -- $(SLICE_HOLD_BAD)/cut/*.tsv > $(SLICE_HOLD_BAD)/cut.log; test $$? -eq 2
+	@grep -q 'CANNOT RUN .*shift_ff.tsv:3: unparsed line' $(SLICE_HOLD_BAD)/cut.log
+	@echo "slice hold-buffer check fails on release 1.1's buffers: $$(grep 'could each go' $(SLICE_HOLD_BAD)/verdict.log)"
 
 # Netlists of the layouts, and cell models from Liberty. The layouts are
 # read as they stand and never rebuilt from here, so a placed level's
