@@ -129,6 +129,8 @@ port-hold-buffers-bad:
 SLICE_HOLD := $(CHECKS)/slice_hold
 SLICE_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' $(SLICE_CONFIG))
 SLICE_HOLD_MODES := func shift capture bist
+# SLICE_HOLD_PATHS=1 also writes each buffer's worst hold path, which
+# flow/buffer_accounting.py reads
 
 slice_hold_session = HOLD_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
 	HOLD_LIBS="$(if $(filter ss,$(2)),$(LIBS_SS),$(LIBS_FF)) $(MACRO_LIBS)" \
