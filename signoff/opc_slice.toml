@@ -76,3 +76,9 @@ input_ns = [0.0, 0.580]
 output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The slice's own standard cells, against release 1.1's 4,551 um2, whose
+# surplus hold buffers the run record of release 1.2 accounts for
+[[goal]]
+figure = "cell_area_um2"
+max = 4400
