@@ -41,6 +41,31 @@ proc input_hold_buffers {block} {
   return [lsort -unique $found]
 }
 
+# Takes out a hold buffer. Hold repair puts some in front of a port
+# buffer, which the top keeps dont_touch, and the resizer then refuses to
+# take them out (RSZ-0097), so such a load is freed while the buffer goes.
+proc take_out_hold_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set kept {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [$load isDoNotTouch]} {
+      lappend kept [$load getName]
+    }
+  }
+  if {[llength $kept] > 0} {
+    unset_dont_touch [get_cells $kept]
+  }
+  remove_buffers $name
+  if {[llength $kept] > 0} {
+    set_dont_touch [get_cells $kept]
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "hold buffer $name could not be taken out"
+  }
+}
+
 # recover_hold_buffers MARGIN ?CANDIDATES?: takes out, one at a time and the most spare
 # first, every hold buffer whose removal keeps MARGIN of hold slack at
 # every corner loaded, functional, capture and shift settings alike. Candidates
@@ -86,7 +111,7 @@ proc recover_hold_buffers {margin {candidates *}} {
     foreach pin {A Y} {
       lappend ::hold_recovery_nets [[[[$block findInst $name] findITerm $pin] getNet] getName]
     }
-    remove_buffers $name
+    take_out_hold_buffer $name
     incr removed
   }
   puts "Hold recovery: $removed of [llength $names] hold buffers taken out, [llength $ranked] had spare slack"

@@ -107,7 +107,7 @@ foreach candidate [lsort -real -decreasing -index 0 $ranked] {
   foreach pin {A Y} {
     lappend touched [[[$inst findITerm $pin] getNet] getName]
   }
-  remove_buffers $name
+  take_out_hold_buffer $name
   incr port_removed
 }
 puts "ECO removed $port_removed hold buffers behind input ports"
