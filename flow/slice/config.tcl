@@ -69,8 +69,10 @@ set clock_max_slew 45
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_gate ICGx4_ASAP7_75t_R
 
-# Repair after the tree, in ps. Hold keeps a margin for the few picoseconds
-# that flat timing at the top reads worse than the block alone.
+# Repair after the tree, in ps. Hold keeps a margin for the top's flat
+# timing, which reads the router's parasitics: on release 1.1 it read the
+# slice's hold paths 0.7 ps worse to 2.1 ps better than the slice's own
+# sign-off, and within 0.07 ps of it on the same parasitics.
 set setup_margin 10
 set hold_margin 6
 
