@@ -88,7 +88,8 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 
 # Placement with scan stitching, timed with the slice's placed views
 $(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_SLICE_LIB) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
-	flow/top/place.tcl flow/top/test_tree.tcl flow/top/fence.tcl flow/top_scan.py flow/scan_order.py FORCE
+	flow/top/place.tcl flow/top/test_tree.tcl flow/top/fence.tcl flow/top/scan_inputs.tcl flow/top_scan.py \
+	flow/scan_order.py FORCE
 	$(content_sum)
 
 $(TOP)/5_place.odb: $(TOP)/place.sum

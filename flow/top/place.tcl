@@ -256,6 +256,9 @@ hold_fence_buffers $block west_end
 detailed_placement
 check_placement -verbose
 
+source flow/top/scan_inputs.tcl
+reconnect_scan_inputs $block $out/scan_chains.tsv
+
 # Timing at the slow corner with ideal clocks
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $out/5_place_timing.rpt
