@@ -6,16 +6,17 @@ source $::env(ROUTER_STEPS)
 set out $::env(SLICE_OUT)
 
 # The tree and global-route stages pad hold on estimated wires, and the
-# routed wires differ by several ps either way. On the first routed slice
-# with repair to the margin, 46 of its 904 hold buffers could each go with
-# the margin kept. hold6258 into a register file's write data is one:
-# needed by 9 ps on the placed estimate (4.5 fF on the inverter ahead of
-# it), 16 ps to spare once routed (12.3 fF, a 70 ps edge into the buffer).
+# routed wires differ by several ps either way. With repair to the margin
+# and the tree stage's recovery, 46 of the routed slice's 904 hold buffers
+# could each go with the margin kept. hold6258 into a register file's
+# write data is one: 7 to 9 ps short without it on the placed estimate
+# (4.5 fF on the inverter ahead of it), 16 ps to spare once routed
+# (12.3 fF, a 70 ps edge into the buffer).
 
 # The fast corner alone, as sign-off times hold: with the slow corner in
-# the same session, the fast corner read some paths 3 ps better than
-# alone (hold5998, 6.4 ps to spare against 3.4), and the buffers that
-# went left hold at 3.0 ps. The slow corner's own session lists the
+# the same session, the fast corner read some paths about 3 ps better
+# than alone (hold5998 went as spare, and had 3.4 ps to spare alone), and
+# the buffers that went left hold at 3.0 ps. The slow corner's own session lists the
 # buffers that may go there. The wires are extracted and read back as
 # the slice's views read them.
 source flow/slice/read_cells.tcl

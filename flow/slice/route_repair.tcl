@@ -6,7 +6,7 @@ set out $::env(SLICE_OUT)
 
 # The fast corner alone, as sign-off times hold. Global route's repair
 # stops at the margin on its estimates, and the extracted routes then
-# took up to 4 ps of it (u_xbar.op_pin[8], +6.0 estimated, +2.5 routed).
+# took up to 4 ps of it (u_xbar.op_pin[8], +2.5 routed).
 # Every net is extracted exactly: with the repair's default, which prices
 # only nets near the worst slack exactly, it padded paths that the views
 # then read up to 0.5 ps past the margin.

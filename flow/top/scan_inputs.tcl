@@ -3,8 +3,8 @@
 # Repair buffers a flop's output net for its functional loads after the
 # chains are stitched, and can leave the next flop's scan input on a far
 # branch of it. In R11's first top build, u_bcast.ret_root_rdata_q[25]
-# took its scan input 45 um away, behind two rebuffers and a wire buffer
-# of ret_root_fail_q[40], and such branches brought the top's stitching to
+# took its scan input 45 um away, behind a wire buffer and a rebuffer of
+# ret_root_fail_q[40], and such branches brought the top's stitching to
 # 3.05% of its wire. Each scan input whose net is not its predecessor's
 # output net is moved onto it; the chain's order does not change.
 proc reconnect_scan_inputs {block table} {
