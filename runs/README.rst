@@ -208,3 +208,47 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die, 4,597.1 um2 cells
      - `The top's hold buffers, and the router's own commands in tools/ <r10_top.rst>`_
+   * - R11 F1 to F10 (work builds, not landed as releases)
+     - cc7fcf7 (F10)
+     - opc_slice
+     - GDS; own routed timing, spare hold-buffer count
+     - +24.4 (own, F10)
+     - 0
+     - +6.1 (own, F10)
+     -
+     - 0
+     - cell area 4,392.1 (F2) to 4,376.2 (F10) um2
+     - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
+   * - R11 T1 to T4 (work builds, not landed as releases)
+     - c680b28 (T4)
+     - opc_top
+     - GDS; sign-off slack and electrical, flat, port hold and chain checks
+     - +28.6 (sign-off, T4)
+     - 0
+     - +3.6 (sign-off, T4)
+     - 284 (adjusted, all on free tracks)
+     - 0
+     - cell area 4,525.5 (T1) to 4,523.2 (T4) um2
+     - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
+   * - R11
+     - c680b28
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +27.1 (sign-off)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 60.66% utilization, 4,376.2 um2 cells
+     - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
+   * - R11
+     - c680b28
+     - opc_top
+     - GDS, whole sign-off PASS
+     - +28.6 (sign-off)
+     - 0
+     - +3.6
+     - 284 (adjusted, all on free tracks)
+     - 0
+     - 146,169 um2 die, 4,523.2 um2 cells
+     - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
