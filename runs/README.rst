@@ -230,6 +230,17 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - cell area 4,525.5 (T1) to 4,523.2 (T4) um2
      - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
+   * - R11 CI trial (failed)
+     - c2c13a9
+     - both
+     - make ci on a clean clone: 43 passed, 1 failed
+     -
+     -
+     -
+     -
+     -
+     - chains-opc_top missed: top stitching 3.05% of the wire (limit 3%), which T3 fixed
+     - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
    * - R11
      - c680b28
      - opc_slice
