@@ -33,8 +33,8 @@ commit of each in `runs/README.rst`), and short sign-off report excerpts,
 the own checks' lines and the hand-off manifest of the release build are in
 `runs/excerpts/`. The commits after c680b28 change only the run records,
 documents and pictures, which no build stage reads, and comments in three
-layout scripts, which change no command. CI: see the section
-Continuous integration below.
+layout scripts, which change no command. CI passes on a clean clone (see
+Continuous integration below).
 
 ## Release 1.2
 
@@ -177,14 +177,13 @@ tell the chip and test teams how to use them.
 
 The CI sequence runs the function checks and the two-lane testbench beside
 the flow, and after the flow the early checks of both levels, two lanes of
-netlist checks and the other steps side by side. `make ci` ran on a clean
-clone of commit c2c13a9 (the slice's changes of release 1.2, before the
-top's last three fixes) with an empty build folder and an empty HOME at
-the default 8 + 6 threads: 43 steps passed and 1 failed, in 33 minutes.
-The failure was the top's chains check (stitching 3.05% of the wire
-against 3%), which commit 1f4df54 fixed; the release run's own checks,
-the same scripts on the release build, all pass. A clean-clone CI run of
-the release commit itself was not made before this page was written.
+netlist checks and the other steps side by side. `.ci/run` ran on a clean
+clone of commit b062c61 (release 1.2's build inputs, with this page's
+figures) with an empty build folder and an empty HOME at the default
+8 + 6 threads: 44 steps passed, 0 failed, none open, in 27 minutes. An
+earlier trial at c2c13a9 had failed the top's chains check (stitching
+3.05% against 3%), which commit 1f4df54 fixed. The commits after b062c61
+change only the runs table and this page.
 
 ## Where things are
 
