@@ -28,13 +28,14 @@ CHECK_CELL_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 # Each check on each level, run one by one by own-checks, and the bad cases
 OWN_CHECKS := scan-flush-opc_slice scan-flush-opc_top xprop-rtl xprop-synth xprop-netlist flat-timing \
 	clock-reference slvt-opc_slice slvt-opc_top chains-opc_slice chains-opc_top utilization-opc_slice \
-	shift-power-opc_slice shift-power-opc_top openroad-commands port-hold-buffers slice-hold-buffers
+	shift-power-opc_slice shift-power-opc_top openroad-commands port-hold-buffers slice-hold-buffers \
+	eco-spares-opc_slice eco-spares-opc_top
 OWN_CHECKS_BAD := scan-flush-bad xprop-bad flat-timing-bad clock-reference-bad slvt-bad chains-bad utilization-bad \
-	shift-power-bad own-check-bad openroad-commands-bad port-hold-buffers-bad slice-hold-buffers-bad
+	shift-power-bad own-check-bad openroad-commands-bad port-hold-buffers-bad slice-hold-buffers-bad eco-spares-bad
 
 .PHONY: openroad-commands openroad-commands-bad port-hold-buffers port-hold-buffers-bad slice-hold-buffers \
 	slice-hold-buffers-bad own-checks own-checks-bad own-check-names own-check-bad-names slvt-case-miss slvt-case-missing $(OWN_CHECKS) $(OWN_CHECKS_BAD) \
-	scan-flush xprop slvt chains utilization shift-power
+	scan-flush xprop slvt chains utilization shift-power eco-spares
 
 # A miss of a check whose key signoff/pending lists leaves it open, not
 # failed. A check that can't run fails either way.
@@ -505,3 +506,38 @@ shift-power-bad:
 	@grep -q 'heavier shift by 20.00 mW: static drop at shift activity VDD 0.60%.*: MISS' \
 		$(CHECKS)/shift-power_bad/verdict.log
 	@echo "shift power check refuses the bad case:"; cat $(CHECKS)/shift-power_bad/verdict.log
+
+# ECO spare cells of the routed levels: their area, tie wiring and reach from
+# the registers, and the netlist against the DEF. The spares come after
+# placement, so a level that is only placed can't be judged.
+eco_spares = $(PYTHON) tests/checks/eco_spares.py --level $(1) --def $(2).def --netlist $(2).v --lef $(CHECK_CELL_LEFS) \
+	--spare-share $(3) --module-reach $(4) --function-area $(5)
+
+eco-spares: eco-spares-opc_slice eco-spares-opc_top
+
+eco-spares-opc_slice:
+	@$(call eco_spares,opc_slice,$(BUILD)/opc_slice/6_final,2,20,4400)
+
+eco-spares-opc_top:
+	@$(call eco_spares,opc_top,$(BUILD)/opc_top/6_final,2,50,5000)
+
+# Hand-written cases: a level with no spares, one with a floating spare input
+# and a spare output driving a function cell, a DEF cut short, and a good
+# one. They hold a few cells, so the spares' share limit is raised for them.
+ECO_SPARES_CASES := tests/cases/eco_spares_bad
+ECO_SPARES_BAD := $(CHECKS)/eco_spares_bad
+
+eco-spares-bad:
+	@rm -rf $(ECO_SPARES_BAD) && mkdir -p $(ECO_SPARES_BAD)
+	@$(call eco_spares,none,$(ECO_SPARES_CASES)/none,50,20,4400) > $(ECO_SPARES_BAD)/none.log; test $$? -eq 1
+	@grep -q 'none spares: no component named eco_spare_\* .*: MISS' $(ECO_SPARES_BAD)/none.log
+	@$(call eco_spares,wired,$(ECO_SPARES_CASES)/wired,50,20,4400) > $(ECO_SPARES_BAD)/wired.log; test $$? -eq 1
+	@grep -q 'eco_spare_m00_nand2_0 pin B floating (no net), not on a spare tie net: MISS' $(ECO_SPARES_BAD)/wired.log
+	@grep -q 'eco_spare_m00_inv_0 pin Y drives net n_spare (u_fix pin A): MISS' $(ECO_SPARES_BAD)/wired.log
+	@head -n 30 $(ECO_SPARES_CASES)/good.def > $(ECO_SPARES_BAD)/cut.def
+	@cp $(ECO_SPARES_CASES)/good.v $(ECO_SPARES_BAD)/cut.v
+	@$(call eco_spares,cut,$(ECO_SPARES_BAD)/cut,50,20,4400) > $(ECO_SPARES_BAD)/cut.log; test $$? -eq 2
+	@grep -q 'CANNOT RUN: .*cut.def:.*: no END NETS' $(ECO_SPARES_BAD)/cut.log
+	@$(call eco_spares,good,$(ECO_SPARES_CASES)/good,50,20,4400) > $(ECO_SPARES_BAD)/good.log
+	@echo "eco spare check refuses the bad cases and passes the good one:"; \
+		grep -h MISS $(ECO_SPARES_BAD)/none.log $(ECO_SPARES_BAD)/wired.log; tail -n 1 $(ECO_SPARES_BAD)/good.log
