@@ -480,7 +480,14 @@ ports ``scan_in[39:0]`` and ``scan_out[39:0]`` carry the top's chains as 0 to
 7 and chain ``c`` of slice ``s`` as ``8 + 4*s + c``. A lockup latch sits
 wherever a chain crosses a clock domain or a slice boundary. Stitching must
 stay under 3% of the routed signal wirelength. The reset synchronizers and
-the TAP controller are left out of the chains.
+the TAP controller are left out of the chains, and so are the ECO spare
+flip-flops (Floorplan, ECO spare cells).
+
+The ECO spares are not tested. Their inputs are tied and their outputs open,
+so no pattern can set or observe them. Counted as two stuck-at faults a
+pin, a slice module has 42 pins and 84 faults and a top module 49 pins and
+98 faults, which gives 3,360 faults in each slice (40 modules) and
+2,156 at the top (22 modules), all of them untested.
 
 The scan ports are declared in the RTL from the start, so that the views and
 the RTL agree. Flops are swapped to scan flops after the floorplan and
@@ -777,6 +784,145 @@ The top's first synthesis gave 9,857 cells of its own (1,508 um²) against
 the estimate of 25,000, far less than its 38,900 um² outside the slices, so
 its outline is set by the slice row and the pins. The south pins take
 8 x 90 = 720 um of the 905 um under the slices.
+
+ECO spare cells
+---------------
+
+Both levels carry spare gates and flip-flops in their base layers, so that a
+logic fix found after the base masks are made can be done in metal alone.
+The spares are grouped in small modules. Every input of a module is tied
+through one of its own tie cells and every output is left open, so a fix
+moves an input from the tie net to a signal and takes an output to its
+loads without new cells. The spares are separate from the hold buffers,
+which the own hold checks call removable when they have slack to give.
+
+The mix comes from each level's own netlist. The logic functions of release
+1.2's routed levels, buffers, delay cells and physical cells left out, are
+led by the following (``flow/spare_mix.py`` prints the full table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Function
+     - Slice cells
+     - Top cells
+     - Commonest drive
+   * - ``SDFH`` (scan flip-flop)
+     - 5,441 (23%)
+     - 4,211 (37%)
+     - x1 at both levels
+   * - ``INV``
+     - 4,924 (21%)
+     - 4,131 (36%)
+     - x1
+   * - ``OA332``
+     - 2,001 (8.5%)
+     - 171 (1.5%)
+     - x1
+   * - ``AO32``
+     - 1,591 (6.8%)
+     - 879 (7.7%)
+     - x1
+   * - ``NOR2``
+     - 1,301 (5.6%)
+     - 106 (0.9%)
+     - x1
+   * - ``OAI21``
+     - 1,204 (5.1%)
+     - 38 (0.3%)
+     - x1
+   * - ``AO21``
+     - 263 (1.1%)
+     - 354 (3.1%)
+     - x1
+   * - All logic cells
+     - 23,433
+     - 11,439
+     -
+
+A module holds one cell for each kind of change that a late fix usually
+needs, of the level's commonest function for it and at its commonest drive
+(x1 throughout):
+
+- an inverted polarity: an inverter;
+- a gate added to a cone: a NAND2 and a NOR2, so either polarity of term
+  can be added, and the level's commonest three-input gate (OAI21 in the
+  slice, AO21 at the top);
+- a multiplexer on a select: an AO22 with an inverter on the select, since
+  synthesis builds multiplexers from AND-OR gates and the kit has none;
+- a register with an enable: a scan flip-flop of the type that the scan swap
+  uses (``SDFHx1``), whose scan multiplexer serves as the enable (new data
+  on SI, the enable on SE) with an inverter feeding QN back to D;
+- a wide AND-OR term: the level's commonest complex gate (OA332 in the
+  slice, AO32 at the top).
+
+That is three inverters and five gates a module. Flip-flops are then added
+in proportion to their share of the level's logic cells: two in the slice,
+where they are 23%, and four at the top, where they are 37%. Each module
+also has a low tie (``TIELOx1``), which holds every flip-flop input, the
+clock included, and a high tie (``TIEHIx1``), which holds every gate input.
+Either tie serves a fix that needs a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Module
+     - Slice
+     - Top
+   * - Flip-flops (``SDFHx1``)
+     - 2
+     - 4
+   * - Inverters (``INVx1``)
+     - 3
+     - 3
+   * - ``NAND2x1``, ``NOR2x1``, ``AO22x1``
+     - 1 each
+     - 1 each
+   * - Three-input gate
+     - ``OAI21x1``
+     - ``AO21x1``
+   * - Complex gate
+     - ``OA332x1``
+     - ``AO32x1``
+   * - Ties (``TIELOx1``, ``TIEHIx1``)
+     - 1 each
+     - 1 each
+   * - Area of one module
+     - 1.531 um²
+     - 2.187 um²
+
+The modules follow the function's cells. The stage after placement bins the
+placed cells on a 2 um grid by area, places as many modules as a uniform
+layout would need (one to each diamond of 2 x aim² that the occupied bins
+cover) by a k-means weighted with that area, and then adds a module at the
+middle of any registers still out of reach, until every register is within
+the aim. Each site is moved onto the nearest placed cell, so a module stands
+in the rows among the logic and never in a macro halo, a plain channel or
+empty space. The aim is 16 um in the slice and 40 um at the top, against
+limits of 20 um and 50 um (Manhattan distance from a register to a module's
+middle), which leaves room for legalization and the registers' later moves.
+The modules are legalized with the rest, then locked in place and held
+dont_touch, so no later legalization, repair, resizing or hold recovery moves
+or uses them. Their area must stay within 2% of the level's standard-cell
+area.
+
+The spare flip-flops' clock pins are tied low, off the tree. Hung on leaf
+nets, they would be clock sinks: the tree builder would then balance them,
+the slice's view would count them into the mean register arrival that the
+top's port budgets start from, and they could not be held dont_touch, since
+the tree builder stops on a dont_touch flip-flop on its net. They would also
+burn clock power for nothing. A fix that uses one moves its clock pin from
+the low tie to the nearest leaf net of the tree, which is never far, since
+every register is within the module reach, and times the leaf again.
+
+Every spare is named ``eco_spare_m<NN>_<type>_<k>``, with the module number,
+the function in lower case and an index (``eco_spare_m07_nor2_0``). Its tie
+nets are ``eco_spare_m<NN>_lo`` and ``eco_spare_m<NN>_hi``. A script finds a
+module's cells with ``get_cells eco_spare_m07_*`` and one type across the
+level with ``get_cells eco_spare_*_sdfh_*``. The hand-off lists every spare
+with its module, type and location.
 
 Power
 =====

@@ -34,6 +34,7 @@ CLASSES = [
     ('rebuffering', r'^(rebuffer|remap|split|clone)\d'),
     ('clock tree', r'^(clkbuf|clkload|clock_trim|cts)'),
     ('scan', r'^(scan_|test_mode_port)'),
+    ('ECO spare cells', r'^eco_spare_'),
 ]
 PHYSICAL = r'^(FILLER|TAP|PHY_EDGE|DECAP)'
 
@@ -174,12 +175,12 @@ def hold_table(tables, comps, sizes, blocks, first_seen, order, groups, margin):
     names = sorted(n for n in comps if cell_class(n) == 'hold buffers')
     corners = sorted({s.rsplit('_', 1)[-1] for s in tables}, reverse=True)
     group_of = {}
-    spare_of = {}
+    surplus_of = {}
     for name in names:
         # The session that binds the buffer names its path
         timed = [(rows[name][0] - rows[name][1], session) for session, rows in tables.items()
                  if name in rows and not math.isnan(rows[name][1])]
-        spare_of[name] = min(timed)[0] if timed else math.inf
+        surplus_of[name] = min(timed)[0] if timed else math.inf
         paths = [(rows[name][0] - rows[name][1], session) for session, rows in tables.items()
                  if name in rows and rows[name][2] is not None]
         if not paths:
@@ -205,7 +206,7 @@ def hold_table(tables, comps, sizes, blocks, first_seen, order, groups, margin):
     header = ['group', 'buffers', 'um2', 'endpoints']
     for corner in corners:
         header += ['need %s' % corner, 'max %s' % corner, 'give %s' % corner, 'one %s' % corner]
-    header += ['stages', 'spare']
+    header += ['stages', 'removable']
     print('hold buffers by endpoint group, margin %.1f ps, medians over endpoints in ps' % margin)
     print('  '.join(header))
     for group in HOLD_GROUPS:
@@ -224,10 +225,10 @@ def hold_table(tables, comps, sizes, blocks, first_seen, order, groups, margin):
                     '%.1f' % median([a[1] for a in at]), '%.1f' % median(one)]
         stages = collections.Counter(first_seen[n] for n in members)
         row.append(' '.join('%s %d' % (stage, stages[stage]) for stage in order if stage in stages))
-        row.append('%d' % sum(1 for n in members if spare_of[n] >= margin))
+        row.append('%d' % sum(1 for n in members if surplus_of[n] >= margin))
         print('  '.join(row))
-    print('all  %d  %.1f  spare %d' % (len(names), sum(sizes[comps[n]] for n in names),
-                                       sum(1 for n in names if spare_of[n] >= margin)))
+    print('all  %d  %.1f  removable %d' % (len(names), sum(sizes[comps[n]] for n in names),
+                                       sum(1 for n in names if surplus_of[n] >= margin)))
 
 
 def main():

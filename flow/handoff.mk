@@ -16,11 +16,18 @@ $(TOP)/opc_top_scan.v: $(TOP)/place.def $(TOP_SLICE_LEF) tests/checks/write_netl
 	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)" \
 		$(call layout,tests/checks/write_netlist.tcl,$(TOP)/scan_netlist.log)
 
-HANDOFF_SLICE := $(SLICE)/opc_slice.lef $(SLICE)/opc_slice.v $(SLICE)/opc_slice_scan.v \
+# ECO spare cells of each level, by module, type, name and location
+$(SLICE)/opc_slice_eco_spares.tsv: $(SLICE)/6_final.def flow/spare_table.py
+	$(PYTHON) flow/spare_table.py --def $< --out $@
+
+$(TOP)/opc_top_eco_spares.tsv: $(TOP)/6_final.def flow/spare_table.py
+	$(PYTHON) flow/spare_table.py --def $< --out $@
+
+HANDOFF_SLICE := $(SLICE)/opc_slice.lef $(SLICE)/opc_slice.v $(SLICE)/opc_slice_scan.v $(SLICE)/opc_slice_eco_spares.tsv \
 	$(foreach corner,$(SLICE_CORNERS),$(SLICE)/opc_slice_$(corner).lib $(SLICE)/opc_slice_$(corner).spef) \
 	$(foreach mode,$(SLICE_MODES),$(SLICE)/opc_slice_$(mode).sdc)
 
-HANDOFF_TOP := $(TOP)/opc_top.lef $(TOP)/opc_top.v $(TOP)/opc_top_scan.v \
+HANDOFF_TOP := $(TOP)/opc_top.lef $(TOP)/opc_top.v $(TOP)/opc_top_scan.v $(TOP)/opc_top_eco_spares.tsv \
 	$(foreach corner,$(TOP_CORNERS),$(TOP)/opc_top_$(corner).lib $(TOP)/opc_top_$(corner).spef) \
 	$(foreach mode,$(TOP_MODES),$(TOP)/opc_top_$(mode).sdc)
 
@@ -31,6 +38,7 @@ handoff_kind = case $(1) in \
 	*_scan.v) echo "netlist with scan chains, placed, before the clock tree" ;; \
 	*.v) echo "netlist, routed" ;; \
 	*_scan_chains.tsv) echo "scan chain order" ;; \
+	*_eco_spares.tsv) echo "ECO spare cells: module, type, name and location" ;; \
 	*_ss.lib|*_tt.lib|*_ff.lib) echo "timing model, corner $$(basename $(1) .lib | sed 's/.*_//')" ;; \
 	*.spef) echo "parasitics, corner $$(basename $(1) .spef | sed 's/.*_//')" ;; \
 	*.sdc) echo "constraints, mode $$(basename $(1) .sdc | sed 's/.*_//')" ;; \

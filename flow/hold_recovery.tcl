@@ -1,8 +1,8 @@
-# Hold buffers that the tree stage's repair left with slack to spare
+# Hold buffers that the tree stage's repair left with surplus hold slack
 
 # Least of a hold buffer's rise and fall delays, and the worst hold slack
 # through its output less that delay
-proc hold_spare {name} {
+proc hold_surplus {name} {
   set y [get_pins $name/Y]
   set a [get_pins $name/A]
   if {[catch {expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise], \
@@ -66,8 +66,8 @@ proc take_out_hold_buffer {name} {
   }
 }
 
-# recover_hold_buffers MARGIN ?CANDIDATES?: takes out, one at a time and the most spare
-# first, every hold buffer whose removal keeps MARGIN of hold slack at
+# recover_hold_buffers MARGIN ?CANDIDATES?: takes out, one at a time and the largest
+# surplus first, every hold buffer whose removal keeps MARGIN of hold slack at
 # every corner loaded, functional, capture and shift settings alike. Candidates
 # are read in each setting; removals are checked again in the functional
 # one, since timing is updated after each and paths share buffers. The
@@ -75,13 +75,19 @@ proc take_out_hold_buffer {name} {
 # CANDIDATES, where given, limits the buffers that may go.
 proc recover_hold_buffers {margin {candidates *}} {
   set block [ord::get_db_block]
-  set names [lmap inst [get_cells hold*] {get_full_name $inst}]
+  # Cells held dont_touch, such as the ECO spares, are never candidates
+  set names {}
+  foreach inst [get_cells hold*] {
+    if {![[$block findInst [get_full_name $inst]] isDoNotTouch]} {
+      lappend names [get_full_name $inst]
+    }
+  }
   if {$candidates ne "*"} {
     set names [lmap name $names {expr {$name in $candidates ? $name : [continue]}}]
   }
-  set spare [dict create]
+  set surplus [dict create]
   foreach name $names {
-    dict set spare $name 1e9
+    dict set surplus $name 1e9
   }
   foreach setting {{1 0} {1 1} {0 0}} {
     lassign $setting test_mode scan_en
@@ -90,14 +96,14 @@ proc recover_hold_buffers {margin {candidates *}} {
     # A buffer that a constant holds still in this setting has no arrival,
     # and no path there needs it
     foreach name $names {
-      set value [hold_spare $name]
+      set value [hold_surplus $name]
       if {$value > -1e8} {
-        dict set spare $name [expr {min([dict get $spare $name], $value)}]
+        dict set surplus $name [expr {min([dict get $surplus $name], $value)}]
       }
     }
   }
   set ranked {}
-  dict for {name value} $spare {
+  dict for {name value} $surplus {
     if {$value >= $margin} {
       lappend ranked [list $value $name]
     }
@@ -105,7 +111,7 @@ proc recover_hold_buffers {margin {candidates *}} {
   set removed 0
   foreach candidate [lsort -real -decreasing -index 0 $ranked] {
     set name [lindex $candidate 1]
-    if {[$block findInst $name] eq "NULL" || [hold_spare $name] < $margin} {
+    if {[$block findInst $name] eq "NULL" || [hold_surplus $name] < $margin} {
       continue
     }
     foreach pin {A Y} {
@@ -114,5 +120,5 @@ proc recover_hold_buffers {margin {candidates *}} {
     take_out_hold_buffer $name
     incr removed
   }
-  puts "Hold recovery: $removed of [llength $names] hold buffers taken out, [llength $ranked] had spare slack"
+  puts "Hold recovery: $removed of [llength $names] hold buffers taken out, [llength $ranked] had surplus slack"
 }

@@ -9,7 +9,10 @@ read_def $::env(PICTURE_DEF)
 # The M5 to M9 straps would hide the cells, so the supply nets stay out of
 # the picture. Macros, cells and pins are drawn as they are.
 # PICTURE_AREA, when given, is the window to draw in um (x0 y0 x1 y1).
-set area {}
+# Without it the die is drawn edge to edge, so that marks can be put on the
+# picture afterwards by position.
+set die [[ord::get_db_block] getDieArea]
+set area [list -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]]
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
   set area [list -area $::env(PICTURE_AREA)]
 }

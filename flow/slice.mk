@@ -29,7 +29,7 @@ export SLICE_OUT := $(SLICE)
 export SLICE_CONFIG
 export SLICE_SDC
 
-.PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-cts \
+.PHONY: slice slice-synth slice-floorplan slice-power slice-scan slice-place slice-spares slice-cts \
 	slice-global-route slice-route slice-route-repair slice-final slice-gds slice-views slice-timing slice-route-timing \
 	slice-check opc_slice-check slice-check-bad
 
@@ -39,6 +39,7 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-power: $(SLICE)/3_power.odb
 slice-scan: $(SLICE)/4_scan.odb
 slice-place: $(SLICE)/5_place.odb
+slice-spares: $(SLICE)/5_spares.odb
 slice-cts: $(SLICE)/6_1_cts.odb
 slice-global-route: $(SLICE)/6_2_global_route.odb
 slice-route: $(SLICE)/6_3_route.odb
@@ -113,8 +114,16 @@ $(SLICE)/5_place_%.rpt: $(SLICE)/5_place.odb constraints/opc_slice_%.sdc $(SLICE
 	flow/slice/timing.tcl $(SLICE_READ)
 	SLICE_MODE=$* $(call layout,flow/slice/timing.tcl,$(SLICE)/timing_$*.log)
 
+# ECO spare modules among the placed cells
+$(SLICE)/spares.sum: $(SLICE)/5_place.odb $(SLICE_CONFIG) $(SLICE_READ) flow/slice/spares.tcl flow/eco_spares.tcl \
+	flow/spare_sites.py FORCE
+	$(content_sum)
+
+$(SLICE)/5_spares.odb: $(SLICE)/spares.sum
+	$(call layout,flow/slice/spares.tcl,$(SLICE)/5_spares.log)
+
 # Clock tree with setup and hold repair at both corners
-$(SLICE)/cts.sum: $(SLICE)/5_place.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/cts.tcl flow/hold_recovery.tcl \
+$(SLICE)/cts.sum: $(SLICE)/5_spares.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/cts.tcl flow/hold_recovery.tcl \
 	$(ROUTER_STEPS) FORCE
 	$(content_sum)
 
@@ -140,16 +149,16 @@ $(SLICE)/6_3_route.odb: $(SLICE)/route.sum
 
 # Hold on the routed slice: buffers that the extracted routes do not need
 # go, the fast corner alone repairs the ends under the margin, and any
-# buffer that its repair left spare goes again
+# buffer that its repair left with surplus slack goes again
 $(SLICE)/route_repair.sum: $(SLICE)/6_3_route.odb $(SLICE_SDC_FILES) $(SLICE_CONFIG) $(SLICE_READ) flow/slice/route_recover.tcl \
-	flow/slice/route_spare_slow.tcl flow/hold_recovery.tcl flow/slice/route_repair.tcl $(ROUTER_STEPS) FORCE
+	flow/slice/route_removable_slow.tcl flow/hold_recovery.tcl flow/slice/route_repair.tcl $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
 $(SLICE)/6_5_recover.odb: $(SLICE)/route_repair.sum
-	RECOVER_FROM=6_3_route RECOVER_TO=6_4_recover $(call layout,flow/slice/route_spare_slow.tcl,$(SLICE)/6_4_spare_slow.log)
+	RECOVER_FROM=6_3_route RECOVER_TO=6_4_recover $(call layout,flow/slice/route_removable_slow.tcl,$(SLICE)/6_4_removable_slow.log)
 	RECOVER_FROM=6_3_route RECOVER_TO=6_4_recover $(call layout,flow/slice/route_recover.tcl,$(SLICE)/6_4_recover.log)
 	$(call layout,flow/slice/route_repair.tcl,$(SLICE)/6_4_repair.log)
-	RECOVER_FROM=6_4_repair RECOVER_TO=6_5_recover $(call layout,flow/slice/route_spare_slow.tcl,$(SLICE)/6_5_spare_slow.log)
+	RECOVER_FROM=6_4_repair RECOVER_TO=6_5_recover $(call layout,flow/slice/route_removable_slow.tcl,$(SLICE)/6_5_removable_slow.log)
 	RECOVER_FROM=6_4_repair RECOVER_TO=6_5_recover $(call layout,flow/slice/route_recover.tcl,$(SLICE)/6_5_recover.log)
 
 # Fill, the final database and its netlist

@@ -24,7 +24,7 @@ TOP_DONT_USE := $(filter-out DFFASRHQN* DFFL*,$(DONT_USE))
 export TOP_OUT := $(TOP)
 export TOP_CONFIG TOP_SDC TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_LIB_TT TOP_SLICE_LIB_FF TOP_DONT_USE PYTHON
 
-.PHONY: top top-synth top-floorplan top-power top-scan top-place top-cts top-grt top-route top-eco top-final \
+.PHONY: top top-synth top-floorplan top-power top-scan top-place top-spares top-cts top-grt top-route top-eco top-final \
 	top-gds top-views top-route-timing
 
 top: top-final top-gds top-views top-route-timing
@@ -33,6 +33,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-power: $(TOP)/3_power.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
+top-spares: $(TOP)/5_spares.odb
 top-cts: $(TOP)/5_1_cts.odb
 top-grt: $(TOP)/5_2_grt.odb
 top-route: $(TOP)/5_3_route.odb
@@ -97,10 +98,18 @@ $(TOP)/5_place.odb: $(TOP)/place.sum
 
 $(TOP)/place.def: $(TOP)/5_place.odb
 
+# ECO spare modules among the top's placed cells
+$(TOP)/spares.sum: $(TOP)/5_place.odb $(TOP_CONFIG) $(TOP_READ) flow/top/spares.tcl flow/eco_spares.tcl \
+	flow/spare_sites.py FORCE
+	$(content_sum)
+
+$(TOP)/5_spares.odb: $(TOP)/spares.sum
+	$(call layout,flow/top/spares.tcl,$(TOP)/5_spares.log)
+
 # Clock tree, then setup and hold repair at both corners and in each mode
 TOP_REPAIR := flow/top/corners.tcl flow/top/repair.tcl flow/top/report.tcl flow/top/fence.tcl
 
-$(TOP)/cts.sum: $(TOP)/5_place.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
+$(TOP)/cts.sum: $(TOP)/5_spares.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB:.lib=.clock) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
 	flow/top/cts.tcl flow/top/clock_trim.tcl flow/hold_recovery.tcl $(TOP_REPAIR) $(ROUTER_STEPS) FORCE
 	$(content_sum)
 
@@ -124,7 +133,7 @@ $(TOP)/5_3_route.odb: $(TOP)/route.sum
 # Routed ECO, each step in a session of one corner: the top's clock leaves
 # brought to the slices' mean by flavour swaps at the slow corner, hold
 # repair at the fast corner, the late endpoints at the slow corner, their
-# spare hold buffers taken out at the fast corner, then setup repair at the
+# surplus hold buffers taken out at the fast corner, then setup repair at the
 # slow corner
 TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/hold_recovery.tcl flow/top/route_repair.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 

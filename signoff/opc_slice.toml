@@ -77,8 +77,10 @@ output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The slice's own standard cells, against release 1.1's 4,551 um2, whose
-# surplus hold buffers the run record of release 1.2 accounts for
+# The slice's standard cells: its function's 4,400 um2 (against release
+# 1.1's 4,551, whose surplus hold buffers the run record of release 1.2
+# accounts for) and the ECO spares' built 61.2 um2, rounded up to 70. The
+# own check eco-spares holds the function's part to 4,400 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 4400
+max = 4470

@@ -90,3 +90,16 @@ set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DEC
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L
   DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set netlist_physical_cells {TAPCELL_* FILLER* DECAP*}
+
+# ECO spare modules (the specification's Floorplan, ECO spare cells): one
+# cell for each kind of late fix, of the slice's commonest function for it,
+# flip-flops by their share of the logic cells, and a low and a high tie.
+# The stage places the fewest modules that leave every register within the
+# aim, which keeps room under the 20 um limit for legalization and the
+# registers' later moves.
+set spare_module_cells {SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 OA332x1_ASAP7_75t_R 1}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_registers {^(DFF|SDF)}
+set spare_reach_aim 16

@@ -9,7 +9,7 @@ read_slice_lefs
 define_corners ss ff
 read_slice_libs ss -corner ss
 read_slice_libs ff -corner ff
-read_db $out/5_place.odb
+read_db $out/5_spares.odb
 read_sdc $::env(SLICE_SDC)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)

@@ -10,12 +10,12 @@ set out $::env(SLICE_OUT)
 # and the tree stage's recovery, 46 of the routed slice's 904 hold buffers
 # could each go with the margin kept. hold6258 into a register file's
 # write data is one: 7 to 9 ps short without it on the placed estimate
-# (4.5 fF on the inverter ahead of it), 16 ps to spare once routed
+# (4.5 fF on the inverter ahead of it), 16 ps of surplus once routed
 # (12.3 fF, a 70 ps edge into the buffer).
 
 # The fast corner alone, as sign-off times hold: with the slow corner in
 # the same session, the fast corner read some paths about 3 ps better
-# than alone (hold5998 went as spare, and had 3.4 ps to spare alone), and
+# than alone (hold5998 went as removable, and had 3.4 ps of surplus alone), and
 # the buffers that went left hold at 3.0 ps. The slow corner's own session lists the
 # buffers that may go there. The wires are extracted and read back as
 # the slice's views read them.
@@ -30,7 +30,7 @@ source $::env(KIT_RC)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source flow/hold_recovery.tcl
 set list [open $out/$::env(RECOVER_TO)_slow.txt]
-set slow_spare [split [string trim [read $list]] \n]
+set slow_removable [split [string trim [read $list]] \n]
 close $list
 set block [ord::get_db_block]
 
@@ -54,7 +54,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   global_route -start_incremental
   set ::hold_recovery_nets {}
-  recover_hold_buffers $hold_margin $slow_spare
+  recover_hold_buffers $hold_margin $slow_removable
   if {$fill} {
     filler_placement $fill_cells
     global_connect

@@ -84,6 +84,15 @@ set stage_min_width 8.0
 set ready_band 3.0
 set port_buffer BUFx4_ASAP7_75t_R
 
+# ECO spare modules, chosen as in the slice from the top's own netlist. The
+# aim leaves room under the 50 um limit.
+set spare_module_cells {SDFHx1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_registers {^(DFF|SDF)}
+set spare_reach_aim 40
+
 # Clock tree, in ps. Estimates take clock wires at M5's resistance, which
 # the tree is routed on, rather than the platform's mean of all layers.
 set clock_wire_layer M5

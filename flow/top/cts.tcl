@@ -5,7 +5,7 @@ source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
-read_db $out/5_place.odb
+read_db $out/5_spares.odb
 read_sdc $::env(TOP_SDC)
 source $::env(KIT_RC)
 set_wire_rc -clock -layer $clock_wire_layer

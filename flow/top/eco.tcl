@@ -1,5 +1,5 @@
 # Routed ECO: hold buffers that the repair put on late paths, taken out
-# where the fast corner alone shows hold slack to spare
+# where the fast corner alone shows surplus hold slack
 
 source $::env(TOP_CONFIG)
 source $::env(ROUTER_STEPS)
@@ -29,7 +29,7 @@ global_route -start_incremental
 # updated after each removal, since paths share buffers. R8 took out only
 # buffers on the earliest path, and flat timing found the issue inputs'
 # latest paths 6.5 ps short with 70 to 190 ps of hold buffers on them and
-# 39 to 68 ps of hold slack to spare at the fast corner.
+# 39 to 68 ps of surplus hold slack at the fast corner.
 proc hold_buffers_on {path} {
   set found {}
   set input_arrival {}
@@ -87,21 +87,21 @@ puts "ECO removed $removed hold buffers"
 # Hold buffers behind the input ports that the routed top at the fast
 # corner no longer needs with the tree stage's margin kept. The tree stage
 # judged them on estimated wires and an unrouted tree, and about 50 ports
-# came out with a buffer to spare. Most spare first, each checked again
+# came out with a buffer more than they needed. Largest surplus first, each checked again
 # before it goes.
 source flow/hold_recovery.tcl
 set ranked {}
 foreach name [input_hold_buffers $block] {
-  set spare [hold_spare $name]
-  if {$spare >= $hold_margin} {
-    lappend ranked [list $spare $name]
+  set surplus [hold_surplus $name]
+  if {$surplus >= $hold_margin} {
+    lappend ranked [list $surplus $name]
   }
 }
 set port_removed 0
 foreach candidate [lsort -real -decreasing -index 0 $ranked] {
   set name [lindex $candidate 1]
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [hold_spare $name] < $hold_margin} {
+  if {$inst eq "NULL" || [hold_surplus $name] < $hold_margin} {
     continue
   }
   foreach pin {A Y} {

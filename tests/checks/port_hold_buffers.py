@@ -77,13 +77,13 @@ def main():
     # A buffer could go if every session keeps the margin without it
     removable = []
     for name in sorted(names):
-        spare = min(rows[name][1] - rows[name][2] for rows in sessions.values())
-        if spare >= args.margin:
+        surplus = min(rows[name][1] - rows[name][2] for rows in sessions.values())
+        if surplus >= args.margin:
             port = next(iter(sessions.values()))[name][0]
-            removable.append((port, name, spare))
+            removable.append((port, name, surplus))
     by_port = collections.defaultdict(list)
-    for port, name, spare in removable:
-        by_port[port].append((name, spare))
+    for port, name, surplus in removable:
+        by_port[port].append((name, surplus))
     ports = {rows[name][0] for rows in sessions.values() for name in rows}
 
     print('port hold buffers: %d sessions (%s), margin %.1f ps'
@@ -91,7 +91,7 @@ def main():
     print('port hold buffers: %d hold buffers behind %d input ports'
           % (len(names), len(ports)))
     print('port hold buffers: %d input ports could lose a hold buffer '
-          '(%d buffers each with spare slack)' % (len(by_port), len(removable)))
+          '(%d buffers each with surplus slack)' % (len(by_port), len(removable)))
     for port in sorted(by_port, key=lambda p: -max(s for _, s in by_port[p]))[:args.list]:
         best = max(by_port[port], key=lambda x: x[1])
         print('  %s: %d buffers, %s keeps %.1f ps over the margin without it'

@@ -77,7 +77,7 @@ def main():
                   'buffers than the first' % session)
             return 2
 
-    # Spare slack of each buffer: its worst session among those with an arrival
+    # Surplus slack of each buffer: its worst session among those with an arrival
     removable = []
     still = 0
     for name in sorted(names):
@@ -88,9 +88,9 @@ def main():
             still += 1
             removable.append((math.inf, name, '-'))
             continue
-        spare, session = min(timed)
-        if spare >= args.margin:
-            removable.append((spare, name, session))
+        surplus, session = min(timed)
+        if surplus >= args.margin:
+            removable.append((surplus, name, session))
 
     print('slice hold buffers: %d sessions (%s), margin %.1f ps'
           % (len(sessions), ' '.join(sorted(sessions)), args.margin))
@@ -98,9 +98,9 @@ def main():
           'margin kept (%d of them without an arrival in any session)'
           % (len(removable), len(names), still))
     timed = [r for r in removable if r[0] != math.inf]
-    for spare, name, session in sorted(timed, key=lambda r: (-r[0], r[1]))[:args.list]:
+    for surplus, name, session in sorted(timed, key=lambda r: (-r[0], r[1]))[:args.list]:
         print('  %s: %.1f ps over the margin without it, worst in %s'
-              % (name, spare - args.margin, session))
+              % (name, surplus - args.margin, session))
     if removable:
         print('slice hold buffers: MISS')
         return 1

@@ -1,4 +1,5 @@
-# Hold buffers of the routed slice with slack to spare at the slow corner
+# Hold buffers of the routed slice that the slow corner lets go: those with
+# surplus hold slack there
 
 source $::env(SLICE_CONFIG)
 set out $::env(SLICE_OUT)
@@ -15,25 +16,25 @@ write_spef $out/$::env(RECOVER_TO)_ss.spef
 read_spef $out/$::env(RECOVER_TO)_ss.spef
 file delete $out/$::env(RECOVER_TO)_ss.spef
 
-# Least spare over the capture, shift and functional settings; a setting
+# Least surplus over the capture, shift and functional settings; a setting
 # in which a constant holds the buffer still does not count
 source flow/hold_recovery.tcl
 set names [lmap inst [get_cells hold*] {get_full_name $inst}]
-set spare [dict create]
+set surplus [dict create]
 foreach setting {{1 0} {1 1} {0 0}} {
   set_case_analysis [lindex $setting 0] [get_ports test_mode]
   set_case_analysis [lindex $setting 1] [get_ports scan_en]
   foreach name $names {
-    set value [hold_spare $name]
-    if {$value > -1e8 && (![dict exists $spare $name] || $value < [dict get $spare $name])} {
-      dict set spare $name $value
+    set value [hold_surplus $name]
+    if {$value > -1e8 && (![dict exists $surplus $name] || $value < [dict get $surplus $name])} {
+      dict set surplus $name $value
     }
   }
 }
 set list [open $out/$::env(RECOVER_TO)_slow.txt w]
 set kept 0
 foreach name $names {
-  if {![dict exists $spare $name] || [dict get $spare $name] >= $hold_margin} {
+  if {![dict exists $surplus $name] || [dict get $surplus $name] >= $hold_margin} {
     puts $list $name
     incr kept
   }
