@@ -87,13 +87,20 @@ puts "ECO removed $removed hold buffers"
 # Hold buffers behind the input ports that the routed top at the fast
 # corner no longer needs with the tree stage's margin kept. The tree stage
 # judged them on estimated wires and an unrouted tree, and about 50 ports
-# came out with a buffer more than they needed. Largest surplus first, each checked again
-# before it goes.
+# came out with a buffer more than they needed. Largest surplus first, each checked
+# again before it goes, and only those that the slow corner's session let
+# go together (eco_paths.tcl): the port budgets count from a register
+# nearer the top's at the fast corner than at the slow one, and a build
+# that took out 1,229 here on the fast corner alone missed hold by 4.9 ps
+# at the slow corner.
 source flow/hold_recovery.tcl
+set list [open $out/eco_input_slow.txt r]
+set slow_removable [split [string trim [read $list]] \n]
+close $list
 set ranked {}
 foreach name [input_hold_buffers $block] {
   set surplus [hold_surplus $name]
-  if {$surplus >= $hold_margin} {
+  if {$surplus >= $hold_margin && $name in $slow_removable} {
     lappend ranked [list $surplus $name]
   }
 }
