@@ -108,7 +108,11 @@ set clock_max_skew 0
 # corner step by a few ps. R8 trimmed only leaves more than 15 ps ahead,
 # with one size, which left the scheduler 18 ps ahead of the reference.
 set clock_trim_tolerance 4.0
-set clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# LVT only, so that every trim buffer keeps an RVT swap for the routed
+# clock ECO: at release 1.2 the leaves that came out early after routing
+# (by up to 18.7 ps at the slow corner) had RVT trims with nothing left to
+# swap.
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_max 3
 # After routing, each leaf is brought within the tolerance of the slices'
 # mean plus the offset by threshold-flavour swaps (flow/top/eco_clock.tcl),

@@ -53,6 +53,59 @@ foreach port {hclk tck} {
   }
   puts "Held $held buffers of the $port tree in the west end"
 }
+
+# Leaf buffers whose registers all lie in the west end go into its fence,
+# at their registers' middle. Left where the tree builder put them, they
+# stood at the fence's edge, and at release 1.2 the top's worst clock slew
+# (51.6 ps at the typical corner) was a core_clk leaf of 20 control
+# registers on 105 um of wire from such a buffer.
+set leaves [dict create]
+foreach inst [$west_end getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+      dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+set moved 0
+dict for {name net} $leaves {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    if {[$sink getGroup] ne $west_end} {
+      set sinks {}
+      break
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {[$driver getGroup] eq "NULL"} {
+    $west_end addInst $driver
+  }
+  $driver setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  incr moved
+}
+puts "Moved $moved leaf buffers to their registers in the west end"
+
 source flow/top/fence.tcl
 hold_fence_buffers $block west_end
 detailed_placement
