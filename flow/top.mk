@@ -133,8 +133,13 @@ $(TOP)/5_3_route.odb: $(TOP)/route.sum
 # Routed ECO, each step in a session of one corner: the top's clock leaves
 # brought to the slices' mean by flavour swaps at the slow corner, hold
 # repair at the fast corner, the late endpoints at the slow corner, their
-# surplus hold buffers taken out at the fast corner, then setup repair at the
-# slow corner
+# surplus hold buffers taken out at the fast corner, hold repaired again on
+# exact extraction for the ends that the removals left under the margin,
+# then setup repair at the slow corner. The slow corner's list and the
+# fast corner's removals run twice: each takes buffers greedily, so the
+# first pass can leave a buffer that the slow corner refused only because
+# of another that the fast corner then kept (hold22030 on wb_data[1266]
+# in this run's second top build).
 TOP_ECO := flow/top/eco_clock.tcl flow/top/clock_trim.tcl flow/hold_recovery.tcl flow/top/route_repair.tcl flow/top/eco_paths.tcl flow/top/eco.tcl flow/top/eco_setup.tcl
 
 $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SDC_FILES) $(TOP_CONFIG) $(TOP_READ) \
@@ -143,9 +148,14 @@ $(TOP)/eco.sum: $(TOP)/5_3_route.odb $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sum
 	$(call layout,flow/top/eco_clock.tcl,$(TOP)/5_4_eco_clock.log)
-	$(call layout,flow/top/route_repair.tcl,$(TOP)/5_4_repair.log)
-	$(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths.log)
-	$(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold.log)
+	REPAIR_FROM=5_4_eco_clock REPAIR_TO=5_4_repair REPAIR_EXACT=0 \
+		$(call layout,flow/top/route_repair.tcl,$(TOP)/5_4_repair.log)
+	ECO_FROM=5_4_repair $(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths.log)
+	ECO_FROM=5_4_repair ECO_TO=5_4_eco_hold $(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold.log)
+	ECO_FROM=5_4_eco_hold $(call layout,flow/top/eco_paths.tcl,$(TOP)/5_4_eco_paths2.log)
+	ECO_FROM=5_4_eco_hold ECO_TO=5_4_eco_hold2 $(call layout,flow/top/eco.tcl,$(TOP)/5_4_eco_hold2.log)
+	REPAIR_FROM=5_4_eco_hold2 REPAIR_TO=5_4_eco_repair REPAIR_EXACT=1 \
+		$(call layout,flow/top/route_repair.tcl,$(TOP)/5_4_eco_repair.log)
 	$(call layout,flow/top/eco_setup.tcl,$(TOP)/5_4_eco.log)
 
 # Final database, netlist and timing on extracted wires

@@ -11,7 +11,7 @@ set out $::env(TOP_OUT)
 source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs ff
-read_db $out/5_4_repair.odb
+read_db $out/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -131,7 +131,7 @@ foreach name [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $out/5_4_eco_hold_drc.rpt -verbose 1
+detailed_route -output_drc $out/$::env(ECO_TO)_drc.rpt -verbose 1
 
-write_db $out/5_4_eco_hold.odb
-write_def $out/5_4_eco_hold.def
+write_db $out/$::env(ECO_TO).odb
+write_def $out/$::env(ECO_TO).def

@@ -9,7 +9,7 @@ set out $::env(TOP_OUT)
 source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs ss
-read_db $out/5_4_repair.odb
+read_db $out/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -1,4 +1,6 @@
-# Hold repair on the routed top at the fast corner, once the leaves' swaps are in
+# Hold repair on the routed top at the fast corner, once the leaves' swaps
+# are in, and again once the ECO has taken out the hold buffers that it
+# judged surplus
 
 source $::env(TOP_CONFIG)
 source $::env(ROUTER_STEPS)
@@ -11,7 +13,7 @@ set out $::env(TOP_OUT)
 source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs ff
-read_db $out/5_4_eco_clock.odb
+read_db $out/$::env(REPAIR_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -26,7 +28,8 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 set_dont_use $::env(TOP_DONT_USE)
 reserve_hold_cells [get_lib_cells $hold_cells]
 repair_routed_paths $routed_setup_margin $routed_hold_margin $routed_area_per_period \
-  "-ext_model_file $::env(KIT)/rcx_patterns.rules" "-output_drc $out/5_4_repair_drc.rpt"
+  "-ext_model_file $::env(KIT)/rcx_patterns.rules" "-output_drc $out/$::env(REPAIR_TO)_drc.rpt" \
+  $::env(REPAIR_EXACT)
 
-write_db $out/5_4_repair.odb
-write_def $out/5_4_repair.def
+write_db $out/$::env(REPAIR_TO).odb
+write_def $out/$::env(REPAIR_TO).def
