@@ -156,8 +156,9 @@ their bad cases, and the equivalence of the last netlists with the RTL. It
 ends with a line `N passed, N failed`. The project's own sign-off scripts
 (scan flush, four-state reset, flat timing with the port registers' clock
 spread, the clock reference of the top's Liberty, SLVT share, chains,
-utilization, shift power, the spare hold buffers of the top's inputs and
-of the slice, OpenROAD's commands in the layout scripts) run as CI steps after the flow, each with its bad
+utilization, shift power, the removable hold buffers of the top's inputs
+and of the slice, the ECO spare cells of both levels, OpenROAD's commands
+in the layout scripts) run as CI steps after the flow, each with its bad
 case; a
 check whose key `signoff/pending` lists is reported open rather than failed,
 and one that can't run fails. They also run alone with `make own-checks` and
@@ -168,9 +169,9 @@ slice-timing top-timing` report placed timing per mode, and `make signoff`
 rebuilds both levels to GDS and runs the whole sign-off of the slice, then the
 top, then the project's own checks. Only SIGNOFF PASS counts as signed off.
 `make handoff` gathers the hand-off views of both levels (GDS, LEF, Liberty
-and SPEF at SS, TT and FF, the routed and the scan-stitched netlists and the
-constraints of every mode) into `build/handoff/` with a manifest of sizes,
-checksums and the commit. The integration notes (`doc/integration.rst`)
+and SPEF at SS, TT and FF, the routed and the scan-stitched netlists, the
+constraints of every mode and a table of each level's ECO spare cells) into
+`build/handoff/` with a manifest of sizes, checksums and the commit. The integration notes (`doc/integration.rst`)
 tell the chip and test teams how to use them.
 
 ## Continuous integration
