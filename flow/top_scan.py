@@ -74,11 +74,26 @@ def main():
             path = insert_block(path, block, start, end)
         path = [point[2] for point in path]
 
-        # A synchronizer's first stage never ends a chain.
+        # A synchronizer's first stage never ends a chain, nor a clock's
+        # block, where a lockup latch would load it as well as its second
+        # stage. Names come escaped from the database.
+        def first_stage(flop):
+            return FIRST_STAGE.search(flop["name"].replace("\\", ""))
+
         last = len(path) - 1
-        while last > 0 and FIRST_STAGE.search(path[last]["name"]):
+        while last > 0 and first_stage(path[last]):
             last -= 1
         path.append(path.pop(last))
+        for position in range(1, len(path)):
+            if path[position]["clock"] == path[position - 1]["clock"] or not first_stage(path[position - 1]):
+                continue
+            earlier = position - 2
+            while earlier >= 0 and path[earlier]["clock"] == path[position - 1]["clock"] and first_stage(path[earlier]):
+                earlier -= 1
+            if earlier < 0 or path[earlier]["clock"] != path[position - 1]["clock"]:
+                sys.exit(f"scan: no flop of {path[position - 1]['clock']} to end a block in place of "
+                         f"{path[position - 1]['name']}")
+            path[earlier], path[position - 1] = path[position - 1], path[earlier]
 
         before = path_length([start] + plain + [end])
         after = path_length([start] + [(f["x"], f["y"]) for f in path] + [end])
