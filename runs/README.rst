@@ -263,3 +263,58 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die, 4,523.2 um2 cells
      - `The slice's hold buffers at their cause, and release 1.2 <r11_slice.rst>`_
+   * - R12 S1 to S3 (work builds, not landed as releases)
+     - ec9ef43 (S3)
+     - opc_slice
+     - GDS; own routed timing, eco-spares, utilization and hold checks, sign-off's structure, LVS and equiv
+     - +10.6 (own, S3)
+     - 0
+     - +6.1 (own, S3)
+     -
+     - 0
+     - 38 to 40 spare modules; function's cells 4,387.0 um2 (S3)
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R12 T1 to T5 (work builds, not landed as releases)
+     - fb64517 (T5)
+     - opc_top
+     - GDS; sign-off slack and crossings, flat, port hold, chain and eco-spares checks
+     - +24.3 (sign-off, T5)
+     - 0
+     - -0.4 (sign-off, T2) to +6.2 (sign-off, T5)
+     -
+     - 0
+     - 22 spare modules; T1 missed hold at SS in its own timing (-4.9)
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R12 first release run (stopped)
+     - f6fd416
+     - both
+     - make signoff of a clean clone: slice SIGNOFF PASS, top crossings FAIL
+     -
+     -
+     -
+     -
+     -
+     - a synchronizer's first stage loaded by a lockup latch, which T5 fixed
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R12
+     - fb64517
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +11.3 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 61.25% utilization, 4,448.2 um2 cells (61.2 of them spares)
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R12
+     - fb64517
+     - opc_top
+     - GDS, whole sign-off PASS
+     - +24.3 (sign-off)
+     - 0
+     - +6.2
+     - 131 (adjusted, all on free tracks)
+     - 0
+     - 146,169 um2 die, 4,544.3 um2 cells (48.1 of them spares)
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
