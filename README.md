@@ -195,13 +195,13 @@ tell the chip and test teams how to use them.
 
 The CI sequence runs the function checks and the two-lane testbench beside
 the flow, and after the flow the early checks of both levels, two lanes of
-netlist checks and the other steps side by side. Its last trial, `.ci/run`
-on a clean clone of commit b062c61 (release 1.2's build inputs) with an
-empty build folder and an empty HOME at the default 8 + 6 threads, passed
-44 steps and failed none in 27 minutes. Release 1.3 adds three steps (the
-two `eco-spares` checks and their bad cases) and three routed ECO sessions
-to the top's flow; no CI trial of its commit was run by hand, and CI runs
-it on landing.
+netlist checks and the other steps side by side. `.ci/run` ran on a clean
+clone of commit 37bd4e3 (release 1.3's build inputs, with this page's
+figures) with an empty build folder and an empty HOME at the default
+8 + 6 threads: 47 steps passed, 0 failed, none open, in 30 minutes (release
+1.2's trial took 27; 1.3 adds the two `eco-spares` checks, their bad cases
+and three routed ECO sessions to the top's flow). The commits after
+37bd4e3 change only this page.
 
 ## Where things are
 
