@@ -318,3 +318,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die, 4,544.3 um2 cells (48.1 of them spares)
      - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R12 CI trial
+     - 37bd4e3
+     - both
+     - .ci/run on a clean clone, empty HOME, 8 + 6 threads: 47 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     - 30 minutes (release 1.2's trial: 27)
+     - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_

@@ -1,7 +1,9 @@
 Layout pictures
 ===============
 
-The pictures are drawn by ``make pictures`` from the highest-numbered stage DEF of each level.
+The pictures are drawn by ``make pictures`` from the highest-numbered stage DEF of each level. The
+committed ones come from the release build of release 1.3 (run R12, commit fb64517). Each ECO spare
+module is boxed in magenta by ``flow/picture_spares.py``.
 
 - ``opc_slice.png``: the routed slice (``6_final.def``) with its wiring.
 - ``opc_top.png``: the routed top (``6_final.def``) at 4 pixels a um, with its eight slices as abstracts and

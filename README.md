@@ -113,6 +113,15 @@ few ps; the slice's function cells stand 13 um2 under their 4,400 um2
 limit; the spares have not been used in a trial fix; two mutants of the
 top's draw survive, for reasons listed in `tb/README.rst`.
 
+Open and not looked into (all within their limits, listed in
+`runs/r12_spares.rst`): the slice's sign-off setup fell from +27.1 to
++11.3 ps on the input path `wb_data[253]` to `u_wb.data_pin[253]`; its
+static drop rose from 0.182% to 0.235% at one spot in the crossbar; the
+top's own routed timing reads `u_sched.dst_q[12]` at +6.9 ps where flat
+timing reads +19.6 ps and sign-off +24.3 ps; the top keeps 382 more hold
+buffers than 1.2, because its ECO now gives up only what both corners
+allow.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -201,7 +210,7 @@ figures) with an empty build folder and an empty HOME at the default
 8 + 6 threads: 47 steps passed, 0 failed, none open, in 30 minutes (release
 1.2's trial took 27; 1.3 adds the two `eco-spares` checks, their bad cases
 and three routed ECO sessions to the top's flow). The commits after
-37bd4e3 change only this page.
+37bd4e3 change only this page, the runs table and the pictures' notes, which no build stage or check reads.
 
 ## Where things are
 
