@@ -11,7 +11,11 @@ execution pipes also enters on the north side. The top holds eight lane slices
 arbiter, the AHB-Lite slave, the TAP and the BIST controller at its west end.
 
 This document gives what can be seen at the ports and registers of both
-levels. Sizes come from ``opc_pkg`` and are shown at ``LANES = 4``, where the
+levels. It describes two revisions of the top, which differ only in the
+AHB-Lite slave's ``ID`` and ``STATUS`` registers: revision 1 (``ID`` reads
+``32'h4F50_4301``, releases 1.0 to 1.3) and revision 2 (``ID`` reads
+``32'h4F50_4302``, release 1.4), which adds ``STATUS.ahb_error``. Where this
+document gives no revision, a statement holds for both. Sizes come from ``opc_pkg`` and are shown at ``LANES = 4``, where the
 warp is 32 lanes wide (``WARP = 32``). At ``LANES = 2`` every per-lane bus
 narrows to 16 lanes and nothing else at the ports changes.
 
@@ -674,6 +678,18 @@ Where requests meet
    * - TAP BIST start while the core is in reset, or while an earlier TAP
        start is still crossing
      - Ignored
+   * - Revision 2: an ERROR response and a write that clears
+       ``STATUS.ahb_error`` in the same ``hclk`` cycle
+     - The bit is set: the set wins, so no error is lost. Only one transfer
+       is in its data phase at a time, so a clearing write, which ends OKAY,
+       never shares a cycle with another transfer's ERROR response.
+   * - Revision 2: a write to ``STATUS`` with bit 5 at 1 that ends in ERROR
+       (one that is not a word, for example)
+     - The write asks for a clear and ends in ERROR in the same transfer. The
+       bit is set, as for any ERROR response.
+   * - Revision 2: a core reset while ``STATUS.ahb_error`` is set
+     - The bit stays set. Accesses to core-side registers during the reset
+       end in ERROR and set it again.
 
 AHB-Lite registers
 ==================
@@ -698,15 +714,17 @@ the testbench must not assume a fixed number of wait states.
      - ``ID``
      - RO
      - fabric
-     - ``32'h4F50_4301``
+     - Revision 1: ``32'h4F50_4301``. Revision 2: ``32'h4F50_4302``.
    * - 0x004
      - ``STATUS``
-     - RO
+     - RO; bit 5 W1C in revision 2
      - fabric
      - Bit 0 ``core_reset`` (core in reset or not yet ready), bit 1
        ``tbl_valid``, bit 2 ``bist_busy``, bit 3 ``bist_done``, bit 4
        ``bist_pass`` (every macro passed, valid while ``bist_done`` is set).
-       Synchronized copies of core-side state.
+       Synchronized copies of core-side state. Revision 2 adds bit 5
+       ``ahb_error`` (see ERROR record); in revision 1 it reads 0. Bits 31:6
+       read 0.
    * - 0x008
      - ``BIST_CTRL``
      - RW
@@ -776,6 +794,24 @@ A transfer gets a two-cycle ERROR response when any of these holds:
 
 Every other transfer ends OKAY. A write to a read-only register changes
 nothing, and a read of ``BIST_CTRL`` or ``TBL_WDATA_HI`` returns 0.
+
+ERROR record (revision 2)
+-------------------------
+
+``STATUS`` bit 5, ``ahb_error``, records that a transfer ended in ERROR, so
+that software can see it after the response has passed.
+
+* Every transfer that ends in an ERROR response sets the bit, whatever the
+  cause in the list above. The bit reads 1 from the second cycle of that
+  response on, so the next transfer already sees it.
+* A write to ``STATUS`` with bit 5 at 1 clears the bit, and that write ends
+  OKAY. A write to ``STATUS`` with bit 5 at 0 changes nothing. Bits 4:0 of
+  ``STATUS`` stay read-only, and a write leaves them as they are.
+* A fabric reset (``hresetn`` low) clears the bit. A core reset (``rst_n``
+  low) leaves it as it is.
+* Where a set and a clear meet, the set wins (see Where requests meet).
+
+In revision 1, bit 5 reads 0, and a write to ``STATUS`` changes nothing.
 
 Table load and readback
 -----------------------
