@@ -62,6 +62,7 @@ include flow/slice.mk
 include flow/top.mk
 include flow/picture.mk
 include flow/handoff.mk
+include flow/eco.mk
 include check.mk
 include tests/checks.mk
 include doc/tools/doc.mk
