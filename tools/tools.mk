@@ -22,3 +22,9 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+
+# An ECO cone mapped onto the spare types: $(call map_cone,FOLDER,LOG) reads
+# FOLDER/cone.v with the Liberty copies in FOLDER/spare_libs and writes
+# FOLDER/mapped.v
+map_cone = gatesyn --top eco_cone $$(for lib in $(1)/spare_libs/*.lib; do echo --lib $$lib; done) \
+	--threads 4 -o $(1)/mapped.v $(1)/cone.v > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
