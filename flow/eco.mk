@@ -50,3 +50,113 @@ $(ECO_TOP)/1_synth.v: export SYNTH_OUT := $(ECO_TOP)/synth
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/synth.sum
 	$(call synthesize,$(ECO_TOP)/synth.log)
 	cp $(ECO_TOP)/synth/synth.v $@
+
+# Changed endpoints and their cones, against release 1.3's routed netlist
+ECO_BASE := $(TOP)
+ECO_WORK := $(ECO_TOP)/eco
+ECO_SCRIPTS := flow/eco/netlist.py flow/eco/cones.py flow/eco/spare_lib.py flow/eco/bind.py
+ECO_SPARE_TYPES := INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R \
+	AO22x1_ASAP7_75t_R AO32x1_ASAP7_75t_R
+# Synthesis will not map without a buffer; bind.py refuses one in the result.
+ECO_MAP_TYPES := $(ECO_SPARE_TYPES) BUFx2_ASAP7_75t_R
+
+export ECO_OUT := $(ECO_TOP)
+export ECO_BASE
+
+.PHONY: eco eco-cones eco-map eco-bind eco-route
+
+eco-cones: $(ECO_WORK)/cone.v
+eco-map: $(ECO_WORK)/mapped.v
+eco-bind: $(ECO_WORK)/patch.tcl
+eco-route: $(ECO_TOP)/6_2_route.odb
+
+$(ECO_WORK)/cone.v: $(ECO_TOP)/1_synth.v $(ECO_BASE)/6_final.v $(ECO_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/cones.py --base $(ECO_BASE)/6_final.v --patched $(ECO_TOP)/1_synth.v \
+		--libs $(LIBS_SS) --macro-lef opc_slice $(TOP_SLICE_LEF) --inserted 'scan_out*' \
+		--out $(ECO_WORK) > $(ECO_WORK)/cones.log 2>&1 || { cat $(ECO_WORK)/cones.log; exit 1; }
+	cat $(ECO_WORK)/cones.log
+
+# The cones mapped afresh with the spare types alone
+$(ECO_WORK)/spare_libs.done: $(ECO_SCRIPTS)
+	@mkdir -p $(@D)
+	rm -rf $(ECO_WORK)/spare_libs
+	$(PYTHON) flow/eco/spare_lib.py --libs $(LIBS_SS) --cells $(ECO_MAP_TYPES) --out $(ECO_WORK)/spare_libs
+	touch $@
+
+$(ECO_WORK)/mapped.v: $(ECO_WORK)/cone.v $(ECO_WORK)/spare_libs.done
+	$(call map_cone,$(ECO_WORK),$(ECO_WORK)/map.log)
+
+# Each mapped cell onto the nearest free spare of its type
+$(ECO_WORK)/patch.tcl: $(ECO_WORK)/mapped.v $(ECO_BASE)/6_final.def $(ECO_SCRIPTS)
+	$(PYTHON) flow/eco/bind.py --folder $(ECO_WORK) --routed $(ECO_BASE)/6_final.v --def $(ECO_BASE)/6_final.def \
+		--libs $(LIBS_SS) --macro-lef opc_slice $(TOP_SLICE_LEF) > $(ECO_WORK)/bind.log 2>&1 \
+		|| { cat $(ECO_WORK)/bind.log; exit 1; }
+	cat $(ECO_WORK)/bind.log
+
+# The patch wired into a copy of the routed top, dead gates cut and tied,
+# and the changed nets routed again
+$(ECO_TOP)/6_2_route.odb: $(ECO_WORK)/patch.tcl $(ECO_BASE)/6_final.odb flow/eco/rewire.tcl flow/eco/route.tcl \
+	flow/eco/config.tcl $(TOP_CONFIG) $(TOP_READ)
+	$(call layout,flow/eco/route.tcl,$(ECO_TOP)/6_2_route.log)
+
+$(ECO_TOP)/6_1_rewire.odb: $(ECO_TOP)/6_2_route.odb
+	@test -f $@
+
+# Nets rerouted and layers changed against the base
+$(ECO_WORK)/rerouted.tsv: $(ECO_TOP)/6_2_route.odb flow/eco/wire_diff.py
+	$(PYTHON) flow/eco/wire_diff.py --before $(ECO_BASE)/6_final.def --after $(ECO_TOP)/6_2_route.def \
+		--tech-lef $(TECH_LEF) --out $@ | tee $(ECO_WORK)/rerouted.log
+
+# Final database, netlist and the table of used spares. No cell is added,
+# so the base's fill stands as it is.
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_2_route.odb $(ECO_WORK)/rerouted.tsv flow/eco/finish.tcl $(TOP_CONFIG) $(TOP_READ) \
+	$(ROUTER_STEPS)
+	$(call layout,flow/eco/finish.tcl,$(ECO_TOP)/6_final.log)
+	cp $(ECO_WORK)/eco_spares.tsv $(ECO_TOP)/eco_spares.tsv
+
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/eco_spares.tsv: $(ECO_TOP)/6_final.odb
+	@test -f $@
+
+# GDS and hand-off views, by the base top's scripts on the ECO's database
+$(ECO_TOP)/final.gds: $(ECO_TOP)/6_final.def $(TOP_SLICE_GDS) flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF) --gds $(TOP_GDS_LIBS) --allow-empty 'fake.*' \
+		--out $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
+
+$(ECO_TOP)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(ECO_TOP)/opc_top.lef: $(ECO_TOP)/6_final.odb flow/top/abstract.tcl $(TOP_CONFIG) $(TOP_READ)
+	TOP_OUT=$(ECO_TOP) $(call layout,flow/top/abstract.tcl,$(ECO_TOP)/abstract.log)
+
+$(ECO_TOP)/opc_top.v: $(ECO_TOP)/6_final.v
+	cp $< $@
+
+$(ECO_TOP)/opc_top_%.spef: $(ECO_TOP)/opc_top_%.lib
+	@test -f $@
+
+$(ECO_TOP)/opc_top_%.lib: $(ECO_TOP)/6_final.odb $(ECO_TOP)/views.sdc $(TOP_SDC_FILES) flow/top/timing_view.tcl \
+	flow/clock_tree_path.py $(TOP_CONFIG) $(TOP_READ) | $(TOP_SLICE_CLOCKS)
+	TOP_OUT=$(ECO_TOP) VIEW_CORNER=$* $(call layout,flow/top/timing_view.tcl,$(ECO_TOP)/view_$*.log)
+
+$(ECO_TOP)/opc_top_%.sdc: $(ECO_TOP)/6_final_%_ss.rpt
+	@test -f $@
+
+$(ECO_TOP)/6_final_%.rpt: $(ECO_TOP)/6_final.odb $(TOP_SDC_FILES) flow/top/route_timing.tcl $(TOP_READ)
+	TOP_OUT=$(ECO_TOP) TOP_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+		$(call layout,flow/top/route_timing.tcl,$(ECO_TOP)/route_timing_$*.log)
+
+ECO_VIEWS := $(ECO_TOP)/final.gds $(ECO_TOP)/opc_top.lef $(ECO_TOP)/opc_top.v \
+	$(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/opc_top_$(corner).lib $(ECO_TOP)/opc_top_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),$(ECO_TOP)/opc_top_$(mode).sdc)
+ECO_TIMING := $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(ECO_TOP)/6_final_$(mode)_$(corner).rpt))
+
+.PHONY: eco-final eco-views eco-timing
+eco-final: $(ECO_TOP)/6_final.odb
+eco-views: $(ECO_VIEWS)
+eco-timing: $(ECO_TIMING)
+
+# The revision's top: synthesis, patch, route, views and its own timing
+eco: eco-src eco-synth eco-final eco-views eco-timing

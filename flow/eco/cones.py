@@ -12,6 +12,7 @@ onto the spare cells.
 
 import argparse
 import fnmatch
+import itertools
 import pathlib
 import random
 import re
@@ -21,6 +22,85 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import netlist  # noqa: E402
 
 WORDS = 4096
+
+
+def literal_pool(base, base_sim, patched, patched_sim, old_nets, mask, depth=8):
+    """Base nets in the fan-in of the old endpoints, and the new registers' outputs."""
+    pool = {}
+    frontier = list(old_nets)
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            value = base_sim.value(net)
+            if value not in pool:
+                pool[value] = (net, "base")
+            if base.is_source(net):
+                continue
+            owner, _ = base.driver[net]
+            instance = base.instances[owner]
+            following += [instance.pins[name] for name in base.cells[instance.cell].inputs
+                          if name in instance.pins]
+        frontier = following
+    for instance in patched.instances.values():
+        if instance.name in base.instances or not patched.cells[instance.cell].sequential:
+            continue
+        for pin in patched.cells[instance.cell].outputs:
+            if pin in instance.pins:
+                pool[patched_sim.value(instance.pins[pin])] = (instance.pins[pin], "new")
+    literals = []
+    for value, (net, source) in pool.items():
+        if value in (0, mask):
+            continue
+        literals.append((value, False, net, source))
+        literals.append((value ^ mask, True, net, source))
+    return literals
+
+
+def products(literals, must_cover, limit, fits):
+    """Products of up to three literals that cover must_cover and pass fits()."""
+    usable = [literal for literal in literals if must_cover & ~literal[0] == 0]
+    found = []
+    for count in range(1, 4):
+        for chosen in itertools.combinations(usable, count):
+            value = chosen[0][0]
+            for literal in chosen[1:]:
+                value &= literal[0]
+            if must_cover & ~value == 0 and fits(value):
+                found.append(chosen)
+        if found:
+            break
+        if len(usable) > limit:
+            usable = usable[:limit]
+    return found
+
+
+def rectify(new, old, literals, mask):
+    addition_needed = new & ~old
+    removal_needed = old & ~new
+    keep = old & new
+
+    def cost(chosen):
+        return (len(chosen), sum(literal[1] for literal in chosen))
+
+    additions = [()]
+    if addition_needed:
+        additions = sorted(products(literals, addition_needed, 60, lambda value: value & ~new == 0), key=cost)
+        if not additions:
+            return None
+    for addition in additions[:20]:
+        added = mask
+        for literal in addition:
+            added &= literal[0]
+        if not addition:
+            added = 0
+        if not removal_needed:
+            return ((), tuple((literal[1], literal[2], literal[3]) for literal in addition))
+        removals = products(literals, removal_needed, 60, lambda value: value & keep & ~added == 0)
+        if removals:
+            removal = min(removals, key=cost)
+            return (tuple((literal[1], literal[2], literal[3]) for literal in removal),
+                    tuple((literal[1], literal[2], literal[3]) for literal in addition))
+    return None
 
 
 def verilog_name(name):
@@ -73,12 +153,35 @@ def main():
     for net in base.driver:
         known.setdefault(base_sim.value(net), []).append(net)
 
-    # Cones, cut where the base has the function or its complement
+    # Endpoints that their old net and at most three literals rebuild, as
+    # (old AND NOT p) OR a, where p and a are products of base nets, their
+    # complements or the new registers' outputs
     cuts = {}
+    rectified = {}
+    pool = literal_pool(base, base_sim, patched, patched_sim,
+                        [base_points[point] for point, _, kind in changed if kind == "changed"], mask)
+    for point, net, kind in changed:
+        if kind != "changed":
+            continue
+        old = base_points[point]
+        form = rectify(patched_sim.value(net), base_sim.value(old), pool, mask)
+        if form is None:
+            continue
+        removal, addition = form
+        for _, literal_net, source in removal + addition:
+            if source == "new":
+                owner, pin = patched.driver[literal_net]
+                cuts[literal_net] = ("new", [f"{owner}/{pin}"])
+            else:
+                cuts[f"base:{literal_net}"] = ("base", known[base_sim.value(literal_net)])
+        cuts[f"base:{old}"] = ("base", known[base_sim.value(old)])
+        rectified[net] = (old, removal, addition)
+
+    # Cones of the rest, cut where the base has the function or its complement
     gates = []
     seen = set()
     outputs = {net: point for point, net, _ in changed}
-    stack = list(outputs)
+    stack = [net for net in outputs if net not in rectified]
     while stack:
         net = stack.pop()
         if net in seen:
@@ -132,6 +235,13 @@ def main():
     def symbol(net):
         return "n_" + re.sub(r"\W", "_", port_name(net))
 
+    with open(out / "rectified.tsv", "w") as handle:
+        handle.write("net\told_net\tremoved_when\tadded_when\n")
+        for net, (old, removal, addition) in sorted(rectified.items()):
+            def words(items):
+                return " & ".join(("~" if item[0] else "") + item[1] for item in items) or "-"
+            handle.write(f"{net}\t{old}\t{words(removal)}\t{words(addition)}\n")
+
     lines = ["module eco_cone ("]
     ports = [f"  input {symbol(net)}" for net in inputs]
     ports += [f"  output {symbol(net)}" for net in sorted(outputs) if net not in cuts]
@@ -150,6 +260,17 @@ def main():
                 text = re.sub(rf"\b{re.escape(name)}\b", symbol(instance.pins[name]), text)
             text = text.replace("*", "&").replace("+", "|")
             lines.append(f"  assign {symbol(instance.pins[pin])} = {text};  // {instance.name}")
+    for net, (old, removal, addition) in sorted(rectified.items()):
+        def literal(item):
+            inverted, literal_net, source = item
+            name = symbol(literal_net if source == "new" else f"base:{literal_net}")
+            return f"~{name}" if inverted else name
+        text = symbol(f"base:{old}")
+        if removal:
+            text = f"({text} & ~({' & '.join(literal(item) for item in removal)}))"
+        if addition:
+            text = f"{text} | ({' & '.join(literal(item) for item in addition)})"
+        lines.append(f"  assign {symbol(net)} = {text};  // rebuilt from {old}")
     lines.append("endmodule")
     with open(out / "cone_ports.tsv", "w") as handle:
         handle.write("symbol\tdirection\tnet\n")
