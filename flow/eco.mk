@@ -160,3 +160,22 @@ eco-timing: $(ECO_TIMING)
 
 # The revision's top: synthesis, patch, route, views and its own timing
 eco: eco-src eco-synth eco-final eco-views eco-timing
+
+# Slack of the new and changed paths and of the touched leaves' registers,
+# on the ECO's top and, for comparison, on the base, a session a corner
+ECO_PATH_TABLES := $(foreach level,eco base,$(foreach corner,ss ff,$(ECO_WORK)/paths_$(level)_$(corner).tsv))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_WORK)/paths.tsv
+
+$(ECO_WORK)/paths_%.tsv: $(ECO_TOP)/6_final.odb flow/eco/paths.tcl $(TOP_SDC_FILES) $(TOP_READ)
+	ECO_PATHS_DB=$(if $(filter eco_%,$*),$(ECO_TOP),$(ECO_BASE)) ECO_PATHS_TABLE=$@ TOP_MODE=func \
+	VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	ECO_PATHS_PINS="$$(if [ $(firstword $(subst _, ,$*)) = eco ]; then cat $(ECO_WORK)/paths.txt; \
+		else grep -v eco_spare_ $(ECO_WORK)/paths.txt; fi)" \
+	ECO_PATHS_LEAVES="$$(awk -F'\t' 'NR > 1 {print $$3}' $(ECO_WORK)/clock_leaves.tsv)" \
+		$(call layout,flow/eco/paths.tcl,$(ECO_WORK)/paths_$*.log)
+
+$(ECO_WORK)/paths.tsv: $(ECO_PATH_TABLES) flow/eco/path_table.py
+	$(PYTHON) flow/eco/path_table.py --folder $(ECO_WORK) > $@
+	cat $@

@@ -285,6 +285,11 @@ def main():
             connections.append(f"{pin}={net}")
         table.append(f"{spare}\t{instance.cell}\tregister {owner}\t{' '.join(connections)}")
         record.append(f"{owner}\t{spare}\t{instance.cell}\t{x:.3f}\t{y:.3f}\t{' '.join(connections)}")
+    endpoints_list = []
+    for symbol, row in sorted(endpoint_of.items()):
+        target = new_registers[row["instance"]][0] if row["instance"] in new_registers else row["instance"]
+        endpoints_list.append(f"endpoint {tcl_word(target)} {row['pin']}")
+    (folder / "paths.txt").write_text("\n".join(endpoints_list) + "\n")
     (folder / "clock_leaves.tsv").write_text(
         "spare\tclock\tleaf\tregisters\tnearest_um\tleaf_registers\n" + "\n".join(leaves) + "\n")
 
