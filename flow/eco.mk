@@ -95,13 +95,30 @@ $(ECO_WORK)/patch.tcl: $(ECO_WORK)/mapped.v $(ECO_BASE)/6_final.def $(ECO_SCRIPT
 	cat $(ECO_WORK)/bind.log
 
 # The patch wired into a copy of the routed top, dead gates cut and tied,
-# and the changed nets routed again
-$(ECO_TOP)/6_2_route.odb: $(ECO_WORK)/patch.tcl $(ECO_BASE)/6_final.odb flow/eco/rewire.tcl flow/eco/route.tcl \
-	flow/eco/config.tcl $(TOP_CONFIG) $(TOP_READ)
-	$(call layout,flow/eco/route.tcl,$(ECO_TOP)/6_2_route.log)
+# and the changed nets' wires taken off
+$(ECO_TOP)/6_1_rewire.odb: $(ECO_WORK)/patch.tcl $(ECO_BASE)/6_final.odb flow/eco/rewire.tcl flow/eco/patch.tcl \
+	$(TOP_CONFIG) $(TOP_READ)
+	$(call layout,flow/eco/patch.tcl,$(ECO_TOP)/6_1_rewire.log)
 
-$(ECO_TOP)/6_1_rewire.odb: $(ECO_TOP)/6_2_route.odb
+$(ECO_TOP)/6_1_rewire.def: $(ECO_TOP)/6_1_rewire.odb
 	@test -f $@
+
+# The changed nets routed alone in a scratch session, every other wire
+# near them held as special wiring, then their wires laid into the patched
+# database. A routing session on the whole database would reroute every net
+# with wires above the patch's top layer.
+$(ECO_WORK)/held.def: $(ECO_TOP)/6_1_rewire.def flow/eco/hold_wires.py
+	$(PYTHON) flow/eco/hold_wires.py --def $< --changed $(ECO_WORK)/changed_nets.txt --tech-lef $(TECH_LEF) \
+		--out $@ | tee $(ECO_WORK)/held.log
+
+$(ECO_WORK)/held_routed.def: $(ECO_WORK)/held.def flow/eco/route_held.tcl flow/eco/config.tcl $(TOP_CONFIG) $(TOP_READ)
+	$(call layout,flow/eco/route_held.tcl,$(ECO_WORK)/route_held.log)
+
+$(ECO_WORK)/wires.tcl: $(ECO_WORK)/held_routed.def flow/eco/wire_tcl.py
+	$(PYTHON) flow/eco/wire_tcl.py --def $< --changed $(ECO_WORK)/changed_nets.txt --out $@
+
+$(ECO_TOP)/6_2_route.odb: $(ECO_WORK)/wires.tcl $(ECO_TOP)/6_1_rewire.odb flow/eco/lay_wires.tcl $(TOP_CONFIG) $(TOP_READ)
+	$(call layout,flow/eco/lay_wires.tcl,$(ECO_TOP)/6_2_route.log)
 
 # Nets rerouted and layers changed against the base
 $(ECO_WORK)/rerouted.tsv: $(ECO_TOP)/6_2_route.odb flow/eco/wire_diff.py

@@ -1,4 +1,4 @@
-# ECO rewiring, sourced by the routing stage with the base top's routed
+# ECO rewiring, sourced by the patch stage with the base top's routed
 # database loaded: the patch onto its spares, then the gates that the patch
 # leaves without loads cut and tied
 
@@ -148,6 +148,3 @@ foreach name [lsort -unique $changed_nets] {
 }
 close $table
 puts "eco: [llength [lsort -unique $changed_nets]] nets changed, $removed left empty and removed"
-
-write_db $out/6_1_rewire.odb
-write_def $out/6_1_rewire.def
