@@ -196,3 +196,19 @@ $(ECO_WORK)/paths_%.tsv: $(ECO_TOP)/6_final.odb flow/eco/paths.tcl $(TOP_SDC_FIL
 $(ECO_WORK)/paths.tsv: $(ECO_PATH_TABLES) flow/eco/path_table.py
 	$(PYTHON) flow/eco/path_table.py --folder $(ECO_WORK) > $@
 	cat $@
+
+# Picture of the ECO's west end, its rerouted nets and used spares marked
+ECO_PICTURE_AREA ?= 0 50 60 149.31
+ECO_PICTURE_WIDTH ?= 1200
+
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/6_final.def $(ECO_WORK)/rerouted.tsv flow/picture.tcl flow/eco/picture_eco.py
+	@mkdir -p doc/img
+	rm -f doc/img/opc_top_eco.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_TOP)/6_final.def PICTURE_PNG=doc/img/opc_top_eco.png \
+		PICTURE_WIDTH=$(ECO_PICTURE_WIDTH) PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_CELLS_ONLY=1 \
+		PICTURE_LEFS="$(TOP_SLICE_LEF)" $(OPENROAD) -no_splash -threads 1 -exit flow/picture.tcl \
+		> $(ECO_TOP)/picture.log 2>&1
+	test -s doc/img/opc_top_eco.png || { tail -n 20 $(ECO_TOP)/picture.log; exit 1; }
+	$(PYTHON) flow/eco/picture_eco.py --def $(ECO_TOP)/6_final.def --png doc/img/opc_top_eco.png \
+		--nets $(ECO_WORK)/rerouted.tsv --spares $(ECO_TOP)/eco_spares.tsv --area $(ECO_PICTURE_AREA)
