@@ -1,5 +1,5 @@
 =====================================================================
-R14: three readings on release 1.3's build
+R13: three readings on release 1.3's build
 =====================================================================
 
 Release 1.3 (commit fb64517) is signed off at both levels, but its release
@@ -12,7 +12,7 @@ constraint or configuration file changed.
 Figures name their build. 1.2 is the release build of c680b28 and 1.3 the
 release build of fb64517, each made by ``make signoff`` on a clean clone.
 The slice's figures come from OpenROAD sessions on sign-off's own database,
-parasitics and Liberty of each build (``runs/r14_readings/signoff_path.tcl``
+parasitics and Liberty of each build (``runs/r13_readings/signoff_path.tcl``
 and ``hold_cell_sizes.tcl``), which give sign-off's slack to the 0.1 ps. The
 top's come from sessions of the router on the flow's final database
 (``top_reference.tcl``), which give the flow's own report to the 0.1 ps. All
@@ -323,7 +323,7 @@ are the router's own (as ``$(call layout,...)`` runs the flow's stages).
 .. list-table::
    :header-rows: 1
 
-   * - Script in ``runs/r14_readings/``
+   * - Script in ``runs/r13_readings/``
      - Made
    * - ``signoff_path.tcl`` (``CORNER``, ``PORT``, ``REGISTER``)
      - the term table of ``wb_data[253]`` at SS and its hold at FF, both builds
