@@ -489,6 +489,15 @@ pin, a slice module has 42 pins and 84 faults and a top module 49 pins and
 98 faults, which gives 3,360 faults in each slice (40 modules) and
 2,156 at the top (22 modules), all of them untested.
 
+Revision 2 of the top (release 1.4) uses 13 of the top's spares for its
+metal-only change: the ``STATUS.ahb_error`` flip-flop and 12 gates. The
+flip-flop keeps its scan input and scan enable on the module's low tie, so
+it stays off the chains, and no pattern can set or observe it. Its own
+faults and those of the gates that only it observes are therefore not
+tested by scan. The gates that feed ``ahb_hrdata[0]``, ``[1]`` and ``[5]``
+are observed through those registers, which are on the chains. The fault
+counts of revision 2 have not been worked out again.
+
 The scan ports are declared in the RTL from the start, so that the views and
 the RTL agree. Flops are swapped to scan flops after the floorplan and
 stitched by location after global placement. The clock gates use the ICG's

@@ -11,14 +11,18 @@ source flow/top/read_cells.tcl
 read_top_lefs
 read_top_libs $corner
 read_db $out/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/opc_top_$mode.sdc
-set_propagated_clock [all_clocks]
+
+# Parasitics go in ahead of the constraints, so that the port budgets count
+# from the reference register as the routed wires place it (see the R13
+# record's third reading).
 set parasitics [file rootname $table_path].spef
 extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
 write_spef $parasitics
 read_spef $parasitics
 file delete $parasitics
+set ::clock_tree_built 1
+read_sdc constraints/opc_top_$mode.sdc
+set_propagated_clock [all_clocks]
 
 set table [open $table_path w]
 puts $table "group\tpin\tsetup_ps\thold_ps"
