@@ -212,3 +212,33 @@ eco-picture: $(ECO_TOP)/6_final.def $(ECO_WORK)/rerouted.tsv flow/picture.tcl fl
 	test -s doc/img/opc_top_eco.png || { tail -n 20 $(ECO_TOP)/picture.log; exit 1; }
 	$(PYTHON) flow/eco/picture_eco.py --def $(ECO_TOP)/6_final.def --png doc/img/opc_top_eco.png \
 		--nets $(ECO_WORK)/rerouted.tsv --spares $(ECO_TOP)/eco_spares.tsv --area $(ECO_PICTURE_AREA)
+
+# The rebuilt base against release 1.3's hand-off manifest. The GDS writer
+# stamps the time of writing, so a GDS is compared again without its stamps.
+BASE_MANIFEST := runs/excerpts/release_1.3/handoff_MANIFEST.tsv
+BASE_UNSTAMPED := runs/excerpts/release_1.3/gds_unstamped.tsv
+
+.PHONY: base-identity base-identity-bad
+base-identity: $(SLICE)/final.gds $(HANDOFF_SLICE) $(TOP)/final.gds $(HANDOFF_TOP) flow/base_identity.py
+	$(PYTHON) flow/base_identity.py --manifest $(BASE_MANIFEST) --unstamped $(BASE_UNSTAMPED) --build $(BUILD) \
+		--out $(BUILD)/base_identity.tsv
+
+# The check must refuse a file whose digest differs, and pass a GDS that
+# differs from the release's only in its time stamps.
+base-identity-bad: $(SLICE)/final.gds flow/base_identity.py
+	rm -rf $(BUILD)/base_identity_bad && mkdir -p $(BUILD)/base_identity_bad/opc_slice
+	head -n 1 $(BASE_MANIFEST) > $(BUILD)/base_identity_bad/manifest.tsv
+	grep '^opc_slice/opc_slice.lef' $(BASE_MANIFEST) | sed 's/\t[0-9a-f]\{64\}\t/\t0000000000000000000000000000000000000000000000000000000000000000\t/' \
+		>> $(BUILD)/base_identity_bad/manifest.tsv
+	cp $(SLICE)/opc_slice.lef $(BUILD)/base_identity_bad/opc_slice/
+	! $(PYTHON) flow/base_identity.py --manifest $(BUILD)/base_identity_bad/manifest.tsv --build $(BUILD)/base_identity_bad \
+		--out $(BUILD)/base_identity_bad/digest.tsv > $(BUILD)/base_identity_bad/digest.log
+	grep -q 'opc_slice/opc_slice.lef	differs' $(BUILD)/base_identity_bad/digest.tsv
+	head -n 1 $(BASE_MANIFEST) > $(BUILD)/base_identity_bad/manifest.tsv
+	grep '^opc_slice/opc_slice.gds' $(BASE_MANIFEST) >> $(BUILD)/base_identity_bad/manifest.tsv
+	$(PYTHON) -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[10:12] = b'\x07\xd0'; \
+		open(sys.argv[2], 'wb').write(data)" $(SLICE)/final.gds $(BUILD)/base_identity_bad/opc_slice/final.gds
+	$(PYTHON) flow/base_identity.py --manifest $(BUILD)/base_identity_bad/manifest.tsv --build $(BUILD)/base_identity_bad \
+		--unstamped $(BASE_UNSTAMPED) --out $(BUILD)/base_identity_bad/stamp.tsv > $(BUILD)/base_identity_bad/stamp.log
+	grep -q 'equal but for the GDS time stamps' $(BUILD)/base_identity_bad/stamp.tsv
+	@echo "base identity refuses a changed file and passes a GDS restamped"
