@@ -63,6 +63,7 @@ include flow/top.mk
 include flow/picture.mk
 include flow/handoff.mk
 include flow/eco.mk
+include tests/eco_bench.mk
 include check.mk
 include tests/checks.mk
 include doc/tools/doc.mk
