@@ -329,3 +329,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - 30 minutes (release 1.2's trial: 27)
      - `ECO spare cells in both levels, and release 1.3 <r12_spares.rst>`_
+   * - R13
+     - fb64517 (release build read, nothing built)
+     - both
+     - readings on release 1.3's build: the slice's setup and drop, the top's own timing of one path
+     - +11.3 slice, +24.3 top (sign-off)
+     -
+     -
+     -
+     -
+     - causes found; two base faults listed for a later base release
+     - `Three readings on release 1.3's build <r13_readings.rst>`_
+   * - R14 bench
+     - b673939
+     - opc_top
+     - revision 2 testbench, 12 runs on revision 2 RTL pass; fails on release 1.3's RTL
+     -
+     -
+     -
+     -
+     -
+     - ID and STATUS bit 5 messages on 1.3
+     - `Revision 2 testbench <r14_bench.rst>`_
