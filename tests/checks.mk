@@ -103,10 +103,12 @@ PORT_HOLD := $(CHECKS)/port_hold
 PORT_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' $(TOP_CONFIG))
 PORT_HOLD_MODES := func shift capture bist tap
 
+# $(call port_hold_session,MODE,ss|ff[,LEVEL_FOLDER,OUT_FOLDER])
 port_hold_session = HOLD_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
 	HOLD_LIBS="$(if $(filter ss,$(2)),$(LIBS_SS),$(LIBS_FF)) $(if $(filter ss,$(2)),$(TOP_SLICE_LIB),$(TOP_SLICE_LIB_FF))" \
-	HOLD_DEF=$(TOP)/6_final.def HOLD_SDC=constraints/opc_top_$(1).sdc HOLD_SPEF=$(TOP)/opc_top_$(2).spef \
-	HOLD_OUT=$(PORT_HOLD)/$(1)_$(2).tsv timeout $(CHECK_SECONDS) $(call layout,tests/checks/port_hold_buffers.tcl,$(PORT_HOLD)/$(1)_$(2).log)
+	HOLD_DEF=$(or $(3),$(TOP))/6_final.def HOLD_SDC=constraints/opc_top_$(1).sdc HOLD_SPEF=$(or $(3),$(TOP))/opc_top_$(2).spef \
+	HOLD_OUT=$(or $(4),$(PORT_HOLD))/$(1)_$(2).tsv \
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/port_hold_buffers.tcl,$(or $(4),$(PORT_HOLD))/$(1)_$(2).log)
 
 port-hold-buffers: THREADS = $(CHECK_THREADS)
 port-hold-buffers:
@@ -350,15 +352,17 @@ FLAT_CLOCKS_NOTE := $(if $(filter slices,$(FLAT_CLOCKS)),of the slices' trees wi
 FLAT_PARASITICS := top $(if $(call routed,opc_top),extracted,estimated), \
 	slices $(if $(call routed,opc_slice),extracted,estimated), clocks $(FLAT_CLOCKS_NOTE)
 
+# $(call flat_env,ss|ff[,TOP_FOLDER,TOP_NETLIST,CLOCKS])
 flat_env = FLAT_LIBS="$(if $(filter ss,$(1)),$(LIBS_SS),$(LIBS_FF)) $(MACRO_LIBS)" \
 	FLAT_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" FLAT_SLICES="$(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))" \
-	FLAT_TOP_NETLIST=$(CHECKS)/opc_top/netlist.v FLAT_SLICE_NETLIST=$(CHECKS)/opc_slice/netlist.v \
-	FLAT_TOP_SPEF=$(call level_spef,opc_top,$(1)) FLAT_SLICE_SPEF=$(call level_spef,opc_slice,$(1)) \
-	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LATENCY=$(FLAT)/slice_arrival_$(1).tcl
+	FLAT_TOP_NETLIST=$(or $(3),$(CHECKS)/opc_top/netlist.v) FLAT_SLICE_NETLIST=$(CHECKS)/opc_slice/netlist.v \
+	FLAT_TOP_SPEF=$(if $(2),$(2)/opc_top_$(1).spef,$(call level_spef,opc_top,$(1))) \
+	FLAT_SLICE_SPEF=$(call level_spef,opc_slice,$(1)) \
+	FLAT_CLOCKS=$(or $(4),$(FLAT_CLOCKS)) FLAT_LATENCY=$(FLAT)/slice_arrival_$(1).tcl
 
-# $(call flat_session,MODE,ss|ff,SDC)
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) $(call flat_env,$(2)) \
-	timeout $(CHECK_SECONDS) $(call layout,tests/checks/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
+# $(call flat_session,MODE,ss|ff,SDC[,LOG_FOLDER,TOP_FOLDER,TOP_NETLIST,CLOCKS])
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) $(call flat_env,$(2),$(5),$(6),$(7)) \
+	timeout $(CHECK_SECONDS) $(call layout,tests/checks/flat_timing.tcl,$(or $(4),$(FLAT))/$(1)_$(2).log)
 
 flat_arrivals = $(if $(filter slices,$(FLAT_CLOCKS)),$(foreach corner,ss ff,( $(call flat_env,$(corner)) \
 	timeout $(CHECK_SECONDS) $(call layout,tests/checks/slice_latency.tcl,$(FLAT)/slice_arrival_$(corner).log) ) > /dev/null;))
@@ -541,3 +545,181 @@ eco-spares-bad:
 	@$(call eco_spares,good,$(ECO_SPARES_CASES)/good,50,20,4400) > $(ECO_SPARES_BAD)/good.log
 	@echo "eco spare check refuses the bad cases and passes the good one:"; \
 		grep -h MISS $(ECO_SPARES_BAD)/none.log $(ECO_SPARES_BAD)/wired.log; tail -n 1 $(ECO_SPARES_BAD)/good.log
+
+# Revision 2 of the top, the ECO on release 1.3's routed top. These rules
+# name the revision's folder through variables of their own and never
+# list its layout files as prerequisites, so no flow rule, of the base
+# top or of the ECO, runs from here. The scan chains are the base's.
+ECO_LEVEL := $(BUILD)/eco/opc_top
+ECO_LEVEL_SRC := $(BUILD)/eco/src
+ECO_CHECKS := $(CHECKS)/eco
+ECO_CHAINS := $(TOP)/scan_chains.tsv
+ECO_NETLIST := $(ECO_CHECKS)/opc_top/netlist.v
+
+OWN_CHECKS_ECO := flat-timing-eco clock-reference-eco chains-opc_top-eco scan-flush-opc_top-eco xprop-netlist-eco \
+	port-hold-buffers-eco eco-spares-opc_top-eco
+# The revision's own bad cases, and the base's where the same script
+# judges the revision
+OWN_CHECKS_ECO_BAD := eco-spares-eco-bad flat-timing-eco-bad clock-reference-eco-bad eco-spares-bad chains-bad \
+	scan-flush-bad xprop-bad port-hold-buffers-bad
+
+.PHONY: own-checks-eco own-checks-eco-bad own-check-eco-names own-check-eco-bad-names $(OWN_CHECKS_ECO) \
+	$(OWN_CHECKS_ECO_BAD)
+
+own-checks-eco:
+	@status=0; $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" --seconds $(OWN_CHECK_SECONDS) \
+		--logs $(ECO_CHECKS)/logs $(OWN_CHECKS_ECO) || status=$$?; \
+	test $$status -eq 0 -o $$status -eq 3
+
+own-checks-eco-bad:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS_ECO_BAD); do \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-check-eco-names:
+	@echo $(OWN_CHECKS_ECO)
+
+own-check-eco-bad-names:
+	@echo $(OWN_CHECKS_ECO_BAD)
+
+eco_routed = test -f $(ECO_LEVEL)/6_final.def || { echo "CANNOT RUN: $(ECO_LEVEL) holds no routed top"; exit 2; }
+
+# The revision's routed netlist without its physical cells
+$(ECO_NETLIST): FORCE
+	@$(eco_routed)
+	@mkdir -p $(@D)
+	@$(call logic_only,$(ECO_LEVEL)/6_final.v,$@)
+
+# Flat timing with the eight slices, every mode at both corners
+ECO_FLAT := $(ECO_CHECKS)/flat_timing
+ECO_FLAT_PARASITICS := top extracted (revision 2), slices extracted, clocks propagated
+
+flat-timing-eco flat-timing-eco-bad: THREADS = $(CHECK_THREADS)
+
+flat-timing-eco: $(ECO_NETLIST) $(CHECKS)/opc_slice/netlist.v
+	@mkdir -p $(ECO_FLAT)
+	@rm -f $(ECO_FLAT)/*.log
+	@for mode in $(FLAT_MODES); do \
+		( $(call flat_session,$${mode},ss,constraints/opc_top_$${mode}.sdc,$(ECO_FLAT),$(ECO_LEVEL),$(ECO_NETLIST),propagated) ) \
+			> /dev/null; \
+		( $(call flat_session,$${mode},ff,constraints/opc_top_$${mode}.sdc,$(ECO_FLAT),$(ECO_LEVEL),$(ECO_NETLIST),propagated) ) \
+			> /dev/null; \
+	done; \
+	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(ECO_FLAT_PARASITICS)" --spread-limit $(FLAT_SPREAD_LIMIT) \
+		$(foreach mode,$(FLAT_MODES),$(ECO_FLAT)/$(mode)_ss.log $(ECO_FLAT)/$(mode)_ff.log)
+
+# The bad case times the revision with a core clock of 200 ps.
+flat-timing-eco-bad: $(ECO_NETLIST) $(CHECKS)/opc_slice/netlist.v
+	@rm -rf $(ECO_CHECKS)/flat-timing_bad && mkdir -p $(ECO_CHECKS)/flat-timing_bad
+	@( $(call flat_session,bad,ss,tests/cases/flat-timing_bad/opc_top_fast_clock.sdc,$(ECO_CHECKS)/flat-timing_bad,$(ECO_LEVEL),$(ECO_NETLIST),propagated) ) \
+		> /dev/null; \
+	$(PYTHON) tests/checks/flat_verdict.py --parasitics "$(ECO_FLAT_PARASITICS)" \
+		$(ECO_CHECKS)/flat-timing_bad/bad_ss.log > $(ECO_CHECKS)/flat-timing_bad/verdict.log; test $$? -eq 1
+	@grep -Eq 'flat timing bad ss: setup -[0-9.]+ ps.*MISS' $(ECO_CHECKS)/flat-timing_bad/verdict.log
+	@echo "flat timing check refuses the revision at 200 ps: $$(cat $(ECO_CHECKS)/flat-timing_bad/verdict.log)"
+
+# The revision's Liberty clock reference against its own flat logs
+clock-reference-eco:
+	@$(eco_routed)
+	@$(call clock_reference,$(ECO_LEVEL),$(ECO_FLAT))
+
+# The bad case moves the slow corner's common mean of the revision's flat
+# log 20 ps earlier.
+CLOCK_REFERENCE_ECO_BAD := $(ECO_CHECKS)/clock-reference_bad
+
+clock-reference-eco-bad:
+	@rm -rf $(CLOCK_REFERENCE_ECO_BAD) && mkdir -p $(CLOCK_REFERENCE_ECO_BAD)
+	@test -f $(ECO_FLAT)/func_ss.log -a -f $(ECO_FLAT)/func_ff.log || { echo "run flat-timing-eco first"; exit 1; }
+	@awk '/^FLATCLOCK ss common / { $$NF = sprintf("%.1f", $$NF - 20) } { print }' $(ECO_FLAT)/func_ss.log \
+		> $(CLOCK_REFERENCE_ECO_BAD)/func_ss.log
+	@cp $(ECO_FLAT)/func_ff.log $(CLOCK_REFERENCE_ECO_BAD)/func_ff.log
+	@$(call clock_reference,$(ECO_LEVEL),$(CLOCK_REFERENCE_ECO_BAD)) > $(CLOCK_REFERENCE_ECO_BAD)/verdict.log; \
+		test $$? -eq 1
+	@grep -q 'ss: max clock tree path of clk .*offset +2[0-9]\.[0-9]* ps .*: MISS' $(CLOCK_REFERENCE_ECO_BAD)/verdict.log
+	@echo "clock reference check refuses the revision's flat log moved 20 ps:"; \
+		grep MISS $(CLOCK_REFERENCE_ECO_BAD)/verdict.log
+
+# Chains as wired in the revision's DEF
+chains-opc_top-eco:
+	@$(eco_routed)
+	@$(PYTHON) tests/checks/scan_chains.py --level opc_top-eco --def $(ECO_LEVEL)/6_final.def \
+		--lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF) --chains 8 --block-chains 4 \
+		--blocks $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))
+
+# Scan flush of the revision's netlist through release 1.3's chains. The
+# ECO's flip-flop is a spare off the chains, so a chain that took it in
+# would come out one bit longer than the table.
+ECO_SCAN_FLUSH := $(ECO_CHECKS)/scan_flush
+ECO_SIM_MODELS := $(ECO_LEVEL_SRC)/tb/opc_fault_pkg.sv $(CHECKS)/cells/cells.v models/fakeregfile_128x64.sv \
+	models/fakeram_256x64.sv
+
+scan-flush-opc_top-eco: $(ECO_NETLIST) $(CHECKS)/opc_slice/netlist.v $(CHECKS)/cells/cells.v
+	@mkdir -p $(ECO_SCAN_FLUSH)
+	@test -f $(ECO_LEVEL_SRC)/applied || { echo "CANNOT RUN: no patched sources in $(ECO_LEVEL_SRC)"; exit 2; }
+	@$(PYTHON) tests/checks/scan_flush_bench.py --module opc_top --chains $(ECO_CHAINS) \
+		--block-chains $(SLICE)/scan_chains.tsv --blocks 8 --clocks clk hclk \
+		--vcd $(ECO_SCAN_FLUSH)/opc_top.vcd --out $(ECO_SCAN_FLUSH)/opc_top_tb.sv
+	@printf '%s\n' $(ECO_SIM_MODELS) $(CHECKS)/opc_slice/netlist.v $(ECO_NETLIST) \
+		$(ECO_SCAN_FLUSH)/opc_top_tb.sv > $(ECO_SCAN_FLUSH)/opc_top.f
+	@$(call four_state_run,$(ECO_SCAN_FLUSH)/opc_top.f,scan_flush_tb,$(ECO_SCAN_FLUSH)/opc_top.log,$(CHECK_SECONDS)); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(ECO_SCAN_FLUSH)/opc_top.log --status $$? --prefix SCAN \
+		--name "scan flush opc_top revision 2 (its 6_final.def, the slices' $(notdir $(SLICE_DEF)), release 1.3's chains)"
+
+# Four-state run from reset on the revision's netlist
+xprop-netlist-eco: $(ECO_NETLIST) $(CHECKS)/opc_slice/netlist.v $(CHECKS)/cells/cells.v
+	@mkdir -p $(ECO_CHECKS)/xprop
+	@test -f $(ECO_LEVEL_SRC)/applied || { echo "CANNOT RUN: no patched sources in $(ECO_LEVEL_SRC)"; exit 2; }
+	@printf '%s\n' $(ECO_LEVEL_SRC)/tb/opc_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeram_256x64.sv \
+		$(ECO_LEVEL_SRC)/rtl/opc_pkg.sv $(CHECKS)/cells/cells.v $(CHECKS)/opc_slice/netlist.v $(ECO_NETLIST) \
+		tests/checks/opc_xprop_tb.sv > $(ECO_CHECKS)/xprop/netlist.f
+	@$(call four_state_run,$(ECO_CHECKS)/xprop/netlist.f,opc_xprop_tb,$(ECO_CHECKS)/xprop/netlist.log,$(CHECK_SECONDS)); \
+	$(PYTHON) tests/checks/sim_verdict.py --log $(ECO_CHECKS)/xprop/netlist.log --status $$? --prefix XPROP \
+		--name "xprop opc_top revision 2 netlist (6_final.def)"
+
+# Hold buffers behind the revision's input ports
+ECO_PORT_HOLD := $(ECO_CHECKS)/port_hold
+
+port-hold-buffers-eco: THREADS = $(CHECK_THREADS)
+port-hold-buffers-eco:
+	@$(eco_routed)
+	@test -n "$(PORT_HOLD_MARGIN)" || { echo "CANNOT RUN: no hold margin in $(TOP_CONFIG)"; exit 2; }
+	@rm -rf $(ECO_PORT_HOLD) && mkdir -p $(ECO_PORT_HOLD)
+	@$(foreach mode,$(PORT_HOLD_MODES),$(foreach corner,ss ff, \
+		$(call port_hold_session,$(mode),$(corner),$(ECO_LEVEL),$(ECO_PORT_HOLD)) || exit 2;))
+	@$(PYTHON) tests/checks/port_hold_buffers.py --margin $(PORT_HOLD_MARGIN) $(ECO_PORT_HOLD)/*.tsv
+
+# ECO spares of the revision: the used ones wired as the ECO's table says,
+# the others as release 1.3 left them
+ECO_SPARES_USED := $(ECO_LEVEL)/eco_spares.tsv
+
+eco-spares-opc_top-eco:
+	@$(eco_routed)
+	@$(call eco_spares,opc_top-eco,$(ECO_LEVEL)/6_final,2,50,5000) --used $(ECO_SPARES_USED)
+
+# A spare used on another net than the table says, a table that names a
+# spare missing from the DEF, and no table at all, against a good case
+ECO_SPARES_ECO_CASES := $(ECO_SPARES_CASES)/eco
+ECO_SPARES_ECO_BAD := $(ECO_CHECKS)/eco_spares_bad
+
+eco-spares-eco-bad:
+	@rm -rf $(ECO_SPARES_ECO_BAD) && mkdir -p $(ECO_SPARES_ECO_BAD)
+	@for table in used wrong_net not_in_def missing; do \
+		$(call eco_spares,$$table,$(ECO_SPARES_ECO_CASES)/used,50,20,4400) --used $(ECO_SPARES_ECO_CASES)/$$table.tsv \
+			> $(ECO_SPARES_ECO_BAD)/$$table.log; echo $$? > $(ECO_SPARES_ECO_BAD)/$$table.status; \
+	done
+	@grep -qx 0 $(ECO_SPARES_ECO_BAD)/used.status
+	@grep -qx 1 $(ECO_SPARES_ECO_BAD)/wrong_net.status
+	@grep -q 'eco_spare_m00_nand2_0 (gate u_fix) pin B on q0 in the DEF, on q1 in the table: MISS' \
+		$(ECO_SPARES_ECO_BAD)/wrong_net.log
+	@grep -qx 1 $(ECO_SPARES_ECO_BAD)/not_in_def.status
+	@grep -q 'eco_spare_m00_nor2_0, which the table of used spares names, is not in the DEF: MISS' \
+		$(ECO_SPARES_ECO_BAD)/not_in_def.log
+	@grep -qx 2 $(ECO_SPARES_ECO_BAD)/missing.status
+	@grep -q 'CANNOT RUN: missing table of used spares' $(ECO_SPARES_ECO_BAD)/missing.log
+	@echo "eco spare check refuses the bad tables and passes the good one:"; \
+		grep -h -e MISS -e 'CANNOT RUN' $(ECO_SPARES_ECO_BAD)/wrong_net.log $(ECO_SPARES_ECO_BAD)/not_in_def.log \
+		$(ECO_SPARES_ECO_BAD)/missing.log; tail -n 1 $(ECO_SPARES_ECO_BAD)/used.log

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""ECO spare cells of a routed level: area, tie wiring, reach from the registers, and the netlist against the DEF."""
+"""ECO spare cells of a routed level: area, tie wiring, reach from the registers, the netlist against the DEF,
+and the spares that an ECO used against its table."""
 
 import argparse
 import math
@@ -20,7 +21,7 @@ FUNCTION = re.compile(r"^(.*?)x(?:\d|p)")
 # Top-level DEF sections that the check does not need, skipped to their END
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "SPECIALNETS", "GROUPS", "BLOCKAGES",
                     "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES", "SLOTS"}
-PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*([NSEW]|F[NSEW])\b")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*([NSEW]|F[NSEW])\b")
 NET_PINS = re.compile(r"^(?:\(\s*\S+\s+\S+\s*\)\s*)*$")
 NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -181,9 +182,10 @@ class Layout:
         place = PLACEMENT.search(item)
         self.components[def_name(words[1])] = {
             "master": words[2],
-            "x": int(place.group(1)) / self.units if place else None,
-            "y": int(place.group(2)) / self.units if place else None,
-            "orient": place.group(3) if place else None,
+            "status": place.group(1) if place else None,
+            "x": int(place.group(2)) / self.units if place else None,
+            "y": int(place.group(3)) / self.units if place else None,
+            "orient": place.group(4) if place else None,
         }
 
     def _net(self, item, number):
@@ -327,6 +329,40 @@ def read_netlist(path, module, watched):
     return spares, members
 
 
+USED_HEADER = ["spare", "cell", "role", "connections"]
+CONNECTION = re.compile(r"^([A-Za-z0-9_]+)=(\S+)$")
+
+
+def read_used(path):
+    """Rows of the ECO's table of the spares that it used: cell, role and each pin's net (None if open)."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        raise CheckError(f"missing table of used spares {path}")
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise CheckError(f"{path}:1: the header is not '{chr(9).join(USED_HEADER)}'")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise CheckError(f"{path}:{number}: unparsed line: {line[:80]}")
+        spare, master, role, connections = (field.strip() for field in fields)
+        pins = {}
+        for item in connections.split():
+            match = CONNECTION.match(item)
+            if not match or match.group(1) in pins:
+                raise CheckError(f"{path}:{number}: unparsed connection {item}")
+            net = def_name(match.group(2))
+            pins[match.group(1)] = None if net == "-" else net
+        if def_name(spare) in used:
+            raise CheckError(f"{path}:{number}: {spare} is listed twice")
+        used[def_name(spare)] = {"master": master, "role": role, "pins": pins}
+    return used
+
+
 def centre(component, cells):
     width, height = cells[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -353,8 +389,10 @@ def main():
     parser.add_argument("--spare-share", type=float, required=True, help="spare area limit, percent of cells")
     parser.add_argument("--module-reach", type=float, required=True, help="register to spare module limit, um")
     parser.add_argument("--function-area", type=float, required=True, help="function cell area limit, um2")
+    parser.add_argument("--used", help="the ECO's table of the spares that it used")
     args = parser.parse_args()
     level = args.level
+    used = read_used(args.used) if args.used else {}
 
     cells = read_lef(args.lef)
     layout = Layout(args.def_file)
@@ -375,7 +413,7 @@ def main():
     area = {n: cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for n, c in standard.items()}
     standard_area = sum(area.values())
     spares = {n: c for n, c in layout.components.items() if n.startswith(SPARE_PREFIX)}
-    function_area = standard_area - sum(area.get(n, 0.0) for n in spares)
+    function_area = standard_area - sum(area.get(n, 0.0) for n in spares if n not in used)
     for name, component in list(spares.items()) + [(n, c) for n, c in standard.items() if FLOP.match(c["master"])]:
         if component["x"] is None:
             raise CheckError(f"{name} is not placed in {args.def_file}")
@@ -386,8 +424,9 @@ def main():
     # Function cells
     fits = function_area <= args.function_area
     ok &= fits
+    left_out = "unused spares and their ties" if args.used else "spares and their ties"
     print(f"{level} function cells {function_area:.2f} um2 of {standard_area:.2f} um2 of standard cells, "
-          f"spares and their ties left out (limit {args.function_area:g} um2): {'pass' if fits else 'MISS'}")
+          f"{left_out} left out (limit {args.function_area:g} um2): {'pass' if fits else 'MISS'}")
 
     if not spares:
         print(f"{level} spares: no component named {SPARE_PREFIX}* in {args.def_file}, "
@@ -440,13 +479,17 @@ def main():
         if len(ties) > 1:
             faults["tie"].append(f"spare tie net {net} has {len(ties)} drivers ({', '.join(sorted(ties))})")
         tie_module[net] = SPARE_NAME.match(sorted(ties)[0]).group(1)
+        if ties <= set(used):
+            continue
         for owner, pin in layout.nets[net]:
             if kind.get(owner) is None:
                 where = f"port {pin}" if owner == "PIN" else f"{owner} pin {pin}"
                 faults["tie"].append(f"spare tie net {net} also reaches {where}, so a spare is wired into logic")
 
-    # Spare pins
+    # Spare pins. A used spare is judged against the ECO's table below.
     for name in sorted(kind):
+        if name in used:
+            continue
         master = spares[name]["master"]
         module = SPARE_NAME.match(name).group(1)
         inputs, outputs = signal_pins(cells[master], master)
@@ -509,7 +552,34 @@ def main():
             if not owner.startswith(SPARE_PREFIX):
                 faults["netlist"].append(f"net {net} reaches {owner} pin {pin} in the DEF and not in the netlist")
 
-    for group in ("name", "tie", "input", "output", "netlist"):
+    # Used spares: each pin on the table's net in the DEF, and the unused
+    # ones still fixed where the base layers put them
+    for name, row in sorted(used.items()):
+        if name not in layout.components:
+            faults["used"].append(f"{name}, which the table of used spares names, is not in the DEF")
+            continue
+        if name not in kind:
+            faults["used"].append(f"{name}, which the table of used spares names, is no spare cell")
+            continue
+        master = spares[name]["master"]
+        if row["master"] != master:
+            faults["used"].append(f"{name} is a {master} in the DEF and a {row['master']} in the table")
+            continue
+        inputs, outputs = signal_pins(cells[master], master)
+        for pin in sorted(set(inputs + outputs) | set(row["pins"])):
+            if pin not in inputs + outputs:
+                faults["used"].append(f"{name} ({row['role']}) pin {pin} of the table is no signal pin of {master}")
+            elif pin not in row["pins"]:
+                faults["used"].append(f"{name} ({row['role']}) pin {pin} is missing from the table")
+            elif pin_net.get((name, pin)) != row["pins"][pin]:
+                faults["used"].append(f"{name} ({row['role']}) pin {pin} on {pin_net.get((name, pin)) or 'no net'} "
+                                      f"in the DEF, on {row['pins'][pin] or 'no net'} in the table")
+    if args.used:
+        for name in sorted(set(spares) - set(used)):
+            if spares[name]["status"] != "FIXED":
+                faults["used"].append(f"unused {name} is {spares[name]['status'] or 'unplaced'}, not FIXED")
+
+    for group in ("name", "tie", "input", "output", "used", "netlist"):
         ok &= not faults[group]
         for line in faults[group][:LISTED]:
             prefix = "netlist and DEF disagree: " if group == "netlist" else ""
@@ -517,8 +587,11 @@ def main():
         if len(faults[group]) > LISTED:
             print(f"{level} and {len(faults[group]) - LISTED} more like these: MISS")
     wired = sum(len(faults[g]) for g in ("tie", "input", "output"))
-    print(f"{level} spare wiring: {wired} faults on {len(kind)} spares, {len(tie_module)} spare tie nets: "
+    print(f"{level} spare wiring: {wired} faults on {len(set(kind) - set(used))} spares, {len(tie_module)} spare tie nets: "
           f"{'pass' if not wired else 'MISS'}")
+    if args.used:
+        print(f"{level} used spares: {len(used)} in {args.used}, {len(faults['used'])} faults, "
+              f"{len(set(kind) - set(used))} unused: {'pass' if not faults['used'] else 'MISS'}")
     print(f"{level} netlist {args.netlist} against the DEF: {len(faults['netlist'])} differences on "
           f"{len(kind)} spares: {'pass' if not faults['netlist'] else 'MISS'}")
 
