@@ -55,6 +55,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/eq.mk
+-include tools/eq_eco.mk
 
 export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS KIT_RC DONT_USE THREADS
 
@@ -73,33 +74,64 @@ all: slice top
 clean:
 	rm -rf $(BUILD)/opc_slice $(BUILD)/opc_top
 
-# Sign-off: both levels built to GDS, a whole sign-off run of the slice and
-# then of the top, and the project's own checks on the routed levels. Every
-# part runs, and the target fails on any FAIL (an open item listed in
-# signoff/pending is not one). The runs take the lock file, because a whole
-# run needs most of the machine and only one may go at a time.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_LOCK ?= /tmp/opc-signoff.lock
-SIGNOFF_LEVELS := opc_slice opc_top
-SIGNOFF_OPTIONS ?=
+# Bump feed points in revision 2's sign-off configuration, from the M9
+# straps of its routed top
+.PHONY: eco-bumps
+eco-bumps: $(BUILD)/eco/opc_top/6_final.def flow/top_bumps.py
+	$(PYTHON) flow/top_bumps.py --def $< --config signoff/eco/opc_top.toml
 
-# The line that runs sign-off must not name the make variable of recursion,
+# Sign-off: both levels built to GDS and revision 2's ECO made on the top,
+# a whole sign-off run of the slice, then of the base top and the revision
+# side by side at half the threads each, and the project's own checks on
+# both tops. Every part runs, and the target fails on any FAIL (an open
+# item listed in signoff/pending is not one). The runs take the lock file,
+# because a whole run needs most of the machine and only one stage of them
+# may go at a time.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_HALF := $(shell echo $$(( ($(SIGNOFF_THREADS) + 1) / 2 )))
+SIGNOFF_LOCK ?= /tmp/opc-signoff.lock
+SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff
+
+# Both runs of the top write runs/signoff.csv with --record, so they then
+# go one after the other at the full thread count.
+SIGNOFF_PAIR := $(if $(filter --record,$(SIGNOFF_OPTIONS)),;,&)
+SIGNOFF_PAIR_THREADS := $(if $(filter --record,$(SIGNOFF_OPTIONS)),$(SIGNOFF_THREADS),$(SIGNOFF_HALF))
+
+# $(call signoff_run,CONFIG,LOG,THREADS): the run's exit status goes into LOG.status
+signoff_run = { signoff run $(1) -j $(3) $(SIGNOFF_OPTIONS) > $(2) 2>&1; echo $$? > $(2).status; }
+
+# The lines that run sign-off must not name the make variable of recursion,
 # which would have make -n start whole runs instead of printing them.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) slice
 	$(MAKE) --no-print-directory THREADS=$(THREADS) top
-	@mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log.status
+	@echo "sign-off of opc_slice, log in $(SIGNOFF_LOGS)/opc_slice.log"
+	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_slice.toml,$(SIGNOFF_LOGS)/opc_slice.log,$(SIGNOFF_THREADS))'
+	@echo "sign-off of opc_top and opc_top-eco, logs in $(SIGNOFF_LOGS)"
+	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_top.toml,$(SIGNOFF_LOGS)/opc_top.log,$(SIGNOFF_PAIR_THREADS)) $(SIGNOFF_PAIR) \
+		$(call signoff_run,signoff/eco/opc_top.toml,$(SIGNOFF_LOGS)/opc_top-eco.log,$(SIGNOFF_PAIR_THREADS)) & wait'
+	@echo "own checks of both levels and of revision 2, logs in $(CHECKS)/logs and $(ECO_CHECKS)/logs"
+	@CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
+		--seconds $(OWN_CHECK_SECONDS) --logs $(CHECKS)/logs $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/own_checks.log.status
+	@CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
+		--seconds $(OWN_CHECK_SECONDS) --logs $(ECO_CHECKS)/logs $(OWN_CHECKS_ECO) > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/own_checks_eco.log.status
 	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-		flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) \
-			2>&1 | tee $(BUILD)/signoff/$$level.log; \
-		[ "$${PIPESTATUS[0]}" -eq 0 ] || failed=1; \
-	done; \
-	CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
-		--seconds $(OWN_CHECK_SECONDS) --logs $(CHECKS)/logs $(OWN_CHECKS) 2>&1 | tee $(BUILD)/signoff/own_checks.log; \
-	status=$${PIPESTATUS[0]}; [ "$$status" -eq 0 ] || [ "$$status" -eq 3 ] || failed=1; \
 	echo "== verdicts"; \
-	for level in $(SIGNOFF_LEVELS); do tail -n 1 $(BUILD)/signoff/$$level.log; done; \
-	echo "own checks: $$(tail -n 1 $(BUILD)/signoff/own_checks.log)"; \
+	for level in opc_slice opc_top opc_top-eco; do \
+		status=$$(cat $(SIGNOFF_LOGS)/$$level.log.status 2>/dev/null || echo none); \
+		echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null || echo 'no log') (exit $$status)"; \
+		[ "$$status" = 0 ] || failed=1; \
+	done; \
+	for checks in own_checks own_checks_eco; do \
+		status=$$(cat $(SIGNOFF_LOGS)/$$checks.log.status 2>/dev/null || echo none); \
+		echo "$$checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$$checks.log 2>/dev/null || echo 'no log') (exit $$status)"; \
+		[ "$$status" = 0 ] || [ "$$status" = 3 ] || failed=1; \
+	done; \
 	test $$failed -eq 0
