@@ -693,15 +693,21 @@ port-hold-buffers-eco:
 	@$(PYTHON) tests/checks/port_hold_buffers.py --margin $(PORT_HOLD_MARGIN) $(ECO_PORT_HOLD)/*.tsv
 
 # ECO spares of the revision: the used ones wired as the ECO's table says,
-# the others as release 1.3 left them
+# the others as release 1.3 left them, dont_touch and locked in the database
 ECO_SPARES_USED := $(ECO_LEVEL)/eco_spares.tsv
+ECO_SPARES_HOLD := $(ECO_CHECKS)/eco_spares/hold.tsv
 
+eco-spares-opc_top-eco: THREADS = $(CHECK_THREADS)
 eco-spares-opc_top-eco:
 	@$(eco_routed)
-	@$(call eco_spares,opc_top-eco,$(ECO_LEVEL)/6_final,2,50,5000) --used $(ECO_SPARES_USED)
+	@rm -rf $(dir $(ECO_SPARES_HOLD)) && mkdir -p $(dir $(ECO_SPARES_HOLD))
+	@SPARE_DB=$(ECO_LEVEL)/6_final.odb SPARE_OUT=$(ECO_SPARES_HOLD) \
+		$(call layout,tests/checks/spare_hold.tcl,$(dir $(ECO_SPARES_HOLD))hold.log)
+	@$(call eco_spares,opc_top-eco,$(ECO_LEVEL)/6_final,2,50,5000) --used $(ECO_SPARES_USED) --hold $(ECO_SPARES_HOLD)
 
 # A spare used on another net than the table says, a table that names a
-# spare missing from the DEF, and no table at all, against a good case
+# spare missing from the DEF, no table at all, and unused spares that are
+# not dont_touch or not locked, against a good case
 ECO_SPARES_ECO_CASES := $(ECO_SPARES_CASES)/eco
 ECO_SPARES_ECO_BAD := $(ECO_CHECKS)/eco_spares_bad
 
@@ -720,6 +726,16 @@ eco-spares-eco-bad:
 		$(ECO_SPARES_ECO_BAD)/not_in_def.log
 	@grep -qx 2 $(ECO_SPARES_ECO_BAD)/missing.status
 	@grep -q 'CANNOT RUN: missing table of used spares' $(ECO_SPARES_ECO_BAD)/missing.log
+	@for hold in hold hold_loose; do \
+		$(call eco_spares,$$hold,$(ECO_SPARES_ECO_CASES)/used,50,20,4400) --used $(ECO_SPARES_ECO_CASES)/used.tsv \
+			--hold $(ECO_SPARES_ECO_CASES)/$$hold.tsv > $(ECO_SPARES_ECO_BAD)/$$hold.log; \
+		echo $$? > $(ECO_SPARES_ECO_BAD)/$$hold.status; \
+	done
+	@grep -qx 0 $(ECO_SPARES_ECO_BAD)/hold.status
+	@grep -qx 1 $(ECO_SPARES_ECO_BAD)/hold_loose.status
+	@grep -q 'unused eco_spare_m00_inv_0 is not dont_touch in the database: MISS' $(ECO_SPARES_ECO_BAD)/hold_loose.log
+	@grep -q 'unused eco_spare_m00_sdfh_0 is PLACED in the database, not locked: MISS' $(ECO_SPARES_ECO_BAD)/hold_loose.log
 	@echo "eco spare check refuses the bad tables and passes the good one:"; \
 		grep -h -e MISS -e 'CANNOT RUN' $(ECO_SPARES_ECO_BAD)/wrong_net.log $(ECO_SPARES_ECO_BAD)/not_in_def.log \
-		$(ECO_SPARES_ECO_BAD)/missing.log; tail -n 1 $(ECO_SPARES_ECO_BAD)/used.log
+		$(ECO_SPARES_ECO_BAD)/missing.log $(ECO_SPARES_ECO_BAD)/hold_loose.log; \
+	tail -n 1 $(ECO_SPARES_ECO_BAD)/used.log; tail -n 1 $(ECO_SPARES_ECO_BAD)/hold.log

@@ -363,6 +363,28 @@ def read_used(path):
     return used
 
 
+HOLD_HEADER = ["instance", "dont_touch", "status"]
+HELD = {"LOCKED", "FIRM"}
+
+
+def read_hold(path):
+    """dont_touch and placement status of each spare, as the routed database holds them."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        raise CheckError(f"missing table of spare holds {path}")
+    if not lines or lines[0].split("\t") != HOLD_HEADER:
+        raise CheckError(f"{path}:1: the header is not '{chr(9).join(HOLD_HEADER)}'")
+    hold = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("0", "1"):
+            raise CheckError(f"{path}:{number}: unparsed line: {line[:80]}")
+        hold[def_name(fields[0])] = {"dont_touch": fields[1] == "1", "status": fields[2]}
+    return hold
+
+
 def centre(component, cells):
     width, height = cells[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -390,9 +412,11 @@ def main():
     parser.add_argument("--module-reach", type=float, required=True, help="register to spare module limit, um")
     parser.add_argument("--function-area", type=float, required=True, help="function cell area limit, um2")
     parser.add_argument("--used", help="the ECO's table of the spares that it used")
+    parser.add_argument("--hold", help="dont_touch and placement status of each spare, from the database")
     args = parser.parse_args()
     level = args.level
     used = read_used(args.used) if args.used else {}
+    hold = read_hold(args.hold) if args.hold else None
 
     cells = read_lef(args.lef)
     layout = Layout(args.def_file)
@@ -578,6 +602,14 @@ def main():
         for name in sorted(set(spares) - set(used)):
             if spares[name]["status"] != "FIXED":
                 faults["used"].append(f"unused {name} is {spares[name]['status'] or 'unplaced'}, not FIXED")
+    if hold is not None:
+        for name in sorted(set(spares) - set(used)):
+            if name not in hold:
+                faults["used"].append(f"unused {name} is not in the database's table {args.hold}")
+            elif not hold[name]["dont_touch"]:
+                faults["used"].append(f"unused {name} is not dont_touch in the database")
+            elif hold[name]["status"] not in HELD:
+                faults["used"].append(f"unused {name} is {hold[name]['status']} in the database, not locked")
 
     for group in ("name", "tie", "input", "output", "used", "netlist"):
         ok &= not faults[group]
@@ -590,8 +622,9 @@ def main():
     print(f"{level} spare wiring: {wired} faults on {len(set(kind) - set(used))} spares, {len(tie_module)} spare tie nets: "
           f"{'pass' if not wired else 'MISS'}")
     if args.used:
+        held = f", dont_touch and lock from {args.hold}" if hold is not None else ", dont_touch not read"
         print(f"{level} used spares: {len(used)} in {args.used}, {len(faults['used'])} faults, "
-              f"{len(set(kind) - set(used))} unused: {'pass' if not faults['used'] else 'MISS'}")
+              f"{len(set(kind) - set(used))} unused{held}: {'pass' if not faults['used'] else 'MISS'}")
     print(f"{level} netlist {args.netlist} against the DEF: {len(faults['netlist'])} differences on "
           f"{len(kind)} spares: {'pass' if not faults['netlist'] else 'MISS'}")
 
