@@ -55,7 +55,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/eq.mk
--include tools/eq_eco.mk
+include tools/eq_eco.mk
 
 export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS KIT_RC DONT_USE THREADS
 
@@ -93,13 +93,13 @@ SIGNOFF_LOCK ?= /tmp/opc-signoff.lock
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff
 
-# Both runs of the top write runs/signoff.csv with --record, so they then
-# go one after the other at the full thread count.
-SIGNOFF_PAIR := $(if $(filter --record,$(SIGNOFF_OPTIONS)),;,&)
-SIGNOFF_PAIR_THREADS := $(if $(filter --record,$(SIGNOFF_OPTIONS)),$(SIGNOFF_THREADS),$(SIGNOFF_HALF))
+# Both runs of the top would write runs/signoff.csv with --record. The base
+# top is release 1.3's, byte for byte (base-identity checks it), and its
+# figures stand recorded, so only the revision's run records.
+SIGNOFF_BASE_OPTIONS := $(filter-out --record,$(SIGNOFF_OPTIONS))
 
-# $(call signoff_run,CONFIG,LOG,THREADS): the run's exit status goes into LOG.status
-signoff_run = { signoff run $(1) -j $(3) $(SIGNOFF_OPTIONS) > $(2) 2>&1; echo $$? > $(2).status; }
+# $(call signoff_run,CONFIG,LOG,THREADS,OPTIONS): the run's exit status goes into LOG.status
+signoff_run = { signoff run $(1) -j $(3) $(4) > $(2) 2>&1; echo $$? > $(2).status; }
 
 # The lines that run sign-off must not name the make variable of recursion,
 # which would have make -n start whole runs instead of printing them.
@@ -111,10 +111,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log.status
 	@echo "sign-off of opc_slice, log in $(SIGNOFF_LOGS)/opc_slice.log"
-	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_slice.toml,$(SIGNOFF_LOGS)/opc_slice.log,$(SIGNOFF_THREADS))'
+	@$(MAKE) --no-print-directory base-identity > $(SIGNOFF_LOGS)/base_identity.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/base_identity.log.status
+	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_slice.toml,$(SIGNOFF_LOGS)/opc_slice.log,$(SIGNOFF_THREADS),$(SIGNOFF_OPTIONS))'
 	@echo "sign-off of opc_top and opc_top-eco, logs in $(SIGNOFF_LOGS)"
-	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_top.toml,$(SIGNOFF_LOGS)/opc_top.log,$(SIGNOFF_PAIR_THREADS)) $(SIGNOFF_PAIR) \
-		$(call signoff_run,signoff/eco/opc_top.toml,$(SIGNOFF_LOGS)/opc_top-eco.log,$(SIGNOFF_PAIR_THREADS)) & wait'
+	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_top.toml,$(SIGNOFF_LOGS)/opc_top.log,$(SIGNOFF_HALF),$(SIGNOFF_BASE_OPTIONS)) & \
+		$(call signoff_run,signoff/eco/opc_top.toml,$(SIGNOFF_LOGS)/opc_top-eco.log,$(SIGNOFF_HALF),$(SIGNOFF_OPTIONS)) & wait'
 	@echo "own checks of both levels and of revision 2, logs in $(CHECKS)/logs and $(ECO_CHECKS)/logs"
 	@CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
 		--seconds $(OWN_CHECK_SECONDS) --logs $(CHECKS)/logs $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
@@ -129,7 +131,7 @@ signoff:
 		echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null || echo 'no log') (exit $$status)"; \
 		[ "$$status" = 0 ] || failed=1; \
 	done; \
-	for checks in own_checks own_checks_eco; do \
+	for checks in base_identity own_checks own_checks_eco; do \
 		status=$$(cat $(SIGNOFF_LOGS)/$$checks.log.status 2>/dev/null || echo none); \
 		echo "$$checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$$checks.log 2>/dev/null || echo 'no log') (exit $$status)"; \
 		[ "$$status" = 0 ] || [ "$$status" = 3 ] || failed=1; \

@@ -176,7 +176,7 @@ eco-views: $(ECO_VIEWS)
 eco-timing: $(ECO_TIMING)
 
 # The revision's top: synthesis, patch, route, views and its own timing
-eco: eco-src eco-synth eco-final eco-views eco-timing
+eco: eco-src eco-synth eco-final eco-views eco-timing eco-paths
 
 # Slack of the new and changed paths and of the touched leaves' registers,
 # on the ECO's top and, for comparison, on the base, a session a corner
