@@ -200,6 +200,8 @@ step routed-bad make routed-bad
 step equivalence make THREADS="$check_threads" eq
 step eco-equivalence make THREADS="$check_threads" eco-eq
 step eco-spares-eco-bad make eco-spares-eco-bad
+step eco-bench-base make eco-bench-base
+step base-identity-bad make base-identity-bad
 
 # The other own checks, then the bad cases, in the lists' order
 rest=()
