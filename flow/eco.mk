@@ -242,3 +242,13 @@ base-identity-bad: $(SLICE)/final.gds flow/base_identity.py
 		--unstamped $(BASE_UNSTAMPED) --out $(BUILD)/base_identity_bad/stamp.tsv > $(BUILD)/base_identity_bad/stamp.log
 	grep -q 'equal but for the GDS time stamps' $(BUILD)/base_identity_bad/stamp.tsv
 	@echo "base identity refuses a changed file and passes a GDS restamped"
+
+# Long-axis test paths and the grant path at SS, on each routed top
+.PHONY: long-axis
+long-axis: $(TOP)/long_axis.log $(ECO_TOP)/long_axis.log
+	grep -h '^ANPATH\|^ANCLK top' $^
+
+$(TOP)/long_axis.log $(ECO_TOP)/long_axis.log: %/long_axis.log: %/6_final.odb %/opc_top_ss.spef flow/long_axis.tcl $(TOP_READ)
+	AN_CORNER=ss AN_DB=$*/6_final.odb AN_SPEF=$*/opc_top_ss.spef $(call layout,flow/long_axis.tcl,$@.tmp)
+	grep -q '^ANPATH all slack' $@.tmp || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
