@@ -289,7 +289,8 @@ What failed on the way
   line changed. The slice's netlist and views came out byte-equal; the
   release run builds everything from scratch.
 - Whole cones: 19 spare cells with eight AO32 (above).
-- The mapping refused a library without a buffer (``MAP-001``).
+- The mapping refused a library without a buffer (its message is in
+  ``tools/README.rst``).
 - Routing the whole database with its top layer at M5 had the router
   route every net with wires above M5 anew (4,019 nets); the run was
   stopped.
