@@ -176,7 +176,7 @@ eco-views: $(ECO_VIEWS)
 eco-timing: $(ECO_TIMING)
 
 # The revision's top: synthesis, patch, route, views and its own timing
-eco: eco-src eco-synth eco-final eco-views eco-timing eco-paths
+eco: eco-src eco-synth eco-final eco-views eco-timing eco-paths $(ECO_WORK)/spares_left.tsv
 
 # Slack of the new and changed paths and of the touched leaves' registers,
 # on the ECO's top and, for comparison, on the base, a session a corner
@@ -252,3 +252,7 @@ $(TOP)/long_axis.log $(ECO_TOP)/long_axis.log: %/long_axis.log: %/6_final.odb %/
 	AN_CORNER=ss AN_DB=$*/6_final.odb AN_SPEF=$*/opc_top_ss.spef $(call layout,flow/long_axis.tcl,$@.tmp)
 	grep -q '^ANPATH all slack' $@.tmp || { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# Spares left free after the ECO, and each register's distance to them
+$(ECO_WORK)/spares_left.tsv: $(ECO_TOP)/6_final.def $(ECO_TOP)/eco_spares.tsv flow/eco/spares_left.py
+	$(PYTHON) flow/eco/spares_left.py --def $< --used $(ECO_TOP)/eco_spares.tsv --out $@
