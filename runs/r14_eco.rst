@@ -109,9 +109,9 @@ Mapping and binding
 ===================
 
 Synthesis mapped ``cone.v`` with run-time Liberty copies that hold only
-the spare types (``flow/eco/spare_lib.py``; it refuses a library without a
-buffer, so ``BUFx2`` is in the copy and the binding refuses it in the
-result). It gave 12 cells: four AO32, four inverters, two NAND2 and a NOR2
+the spare types (``flow/eco/spare_lib.py``). Synthesis refuses a library
+without a buffer, so ``BUFx2`` is in the copies, and the binding refuses
+it in the result. It gave 12 cells: four AO32, four inverters, two NAND2 and a NOR2
 and an AO21. One AO32 had a repeated input and became an AO22 of the same
 function, which leaves the third AO32 module free.
 
@@ -185,6 +185,65 @@ port net.
 The 13 spares come from modules m00 (nine), m01 (three) and m19 (one), all
 at the west end. ``eco_spares.tsv`` in the ECO's folder lists them with
 every pin, and the own check ``eco-spares`` compares the routed top with it.
+
+What is left: each type's free spares and the distance from every top
+register to the nearest free spare of that type (``spares_left.tsv``, from
+``flow/eco/spares_left.py``; Manhattan, um). The three west-end modules
+hold no AO32 now, and m00 nothing but three flip-flops, so the next fix
+there that needs an AO32 reaches 117 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 24 24
+
+   * - Type
+     - Total
+     - Used
+     - Free
+     - Worst, 1.3 / ECO
+     - p99, 1.3 / ECO
+   * - ``SDFHx1``
+     - 88
+     - 1
+     - 87
+     - 38.8 / 38.8
+     - 33.8 / 33.8
+   * - ``INVx1``
+     - 66
+     - 4
+     - 62
+     - 40.4 / 53.8
+     - 34.7 / 42.7
+   * - ``NAND2x1``
+     - 22
+     - 2
+     - 20
+     - 40.8 / 79.1
+     - 35.0 / 66.6
+   * - ``NOR2x1``
+     - 22
+     - 1
+     - 21
+     - 40.7 / 52.2
+     - 34.9 / 41.1
+   * - ``AO21x1``
+     - 22
+     - 1
+     - 21
+     - 40.6 / 53.2
+     - 34.6 / 42.1
+   * - ``AO22x1``
+     - 22
+     - 1
+     - 21
+     - 39.7 / 52.7
+     - 35.2 / 41.6
+   * - ``AO32x1``
+     - 22
+     - 3
+     - 19
+     - 40.6 / 117.1
+     - 34.9 / 105.9
 
 Clock hook-up
 =============
