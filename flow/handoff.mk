@@ -46,6 +46,16 @@ handoff_kind = case $(1) in \
 	*) echo "unknown" ;; \
 	esac
 
+# $(call handoff_release,FOLDER,REVISION,AHB_SLAVE): the release, the top's
+# revision, its ID and the commit of a hand-off set, in FOLDER/RELEASE.tsv.
+# The ID is read from the AHB-Lite slave's source that the set was built from.
+RELEASE ?= unreleased
+handoff_release = commit=$$(git rev-parse HEAD) || exit 1; \
+	id=$$(sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/32'h\1/p" $(3)); \
+	[ -n "$$id" ] || { echo "handoff: no ID in $(3)"; exit 1; }; \
+	printf 'release\t%s\nrevision\t%s\nID\t%s\ncommit\t%s\n' "$(RELEASE)" $(2) "$$id" $$commit > $(1)/RELEASE.tsv; \
+	echo "handoff: $(1) is release $(RELEASE), revision $(2), ID $$id"
+
 handoff: $(SLICE)/final.gds $(SLICE)/scan_chains.tsv $(HANDOFF_SLICE) \
 	$(TOP)/final.gds $(TOP)/scan_chains.tsv $(HANDOFF_TOP)
 	rm -rf $(HANDOFF)
@@ -67,6 +77,7 @@ handoff: $(SLICE)/final.gds $(SLICE)/scan_chains.tsv $(HANDOFF_SLICE) \
 		printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$file "$$kind" $$bytes $$sum $$commit $$state >> MANIFEST.tsv; \
 	done; \
 	echo "handoff: $$(($$(wc -l < MANIFEST.tsv) - 1)) files in $(HANDOFF), from $$commit ($$state)"
+	@$(call handoff_release,$(HANDOFF),1,rtl/opc_ahb.sv)
 	@for corner in $(TOP_CORNERS); do \
 		echo "handoff: clk reference at $$corner: $$(cat $(TOP)/opc_top_$$corner.clock)"; \
 	done
@@ -112,6 +123,7 @@ handoff-eco: $(SLICE)/final.gds $(SLICE)/scan_chains.tsv $(HANDOFF_SLICE) $(TOP)
 		printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$file "$$kind" $$bytes $$sum $$commit $$state >> MANIFEST.tsv; \
 	done; \
 	echo "handoff: revision 2, $$(($$(wc -l < MANIFEST.tsv) - 1)) files in $(HANDOFF_ECO), from $$commit ($$state)"
+	@$(call handoff_release,$(HANDOFF_ECO),2,$(ECO_SRC)/rtl/opc_ahb.sv)
 	@for corner in $(TOP_CORNERS); do \
 		echo "handoff: revision 2 clk reference at $$corner: $$(cat $(HANDOFF_ECO_LEVEL)/opc_top_$$corner.clock)"; \
 	done
