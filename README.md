@@ -178,8 +178,12 @@ It runs the lock and function checks of both levels (design, testbench and,
 at the top, coverage and mutants) and the testbench at `LANES = 2` beside
 the flow of both levels at full size through routing and GDS, then the early sign-off check on
 each placed level, the floorplan, scan, legality and routed-level checks with
-their bad cases, and the equivalence of the last netlists with the RTL. It
-ends with a line `N passed, N failed`. The project's own sign-off scripts
+their bad cases, and the equivalence of the last netlists with the RTL. For
+revision 2 it runs the lock, design and testbench checks on the patched
+copies beside the flow, builds the ECO on the routed top through routing
+and proves its netlist equal to the patched RTL, and runs the bad cases of
+the revision's spare check, of the base identity check and of the bench on
+release 1.3's RTL. It ends with a line `N passed, N failed`. The project's own sign-off scripts
 (scan flush, four-state reset, flat timing with the port registers' clock
 spread, the clock reference of the top's Liberty, SLVT share, chains,
 utilization, shift power, the removable hold buffers of the top's inputs
@@ -191,14 +195,22 @@ and one that can't run fails. They also run alone with `make own-checks` and
 `make own-checks-bad`.
 
 Other targets: `make slice` and `make top` build each level, `make
-slice-timing top-timing` report placed timing per mode, and `make signoff`
-rebuilds both levels to GDS and runs the whole sign-off of the slice, then the
-top, then the project's own checks. Only SIGNOFF PASS counts as signed off.
-`make handoff` gathers the hand-off views of both levels (GDS, LEF, Liberty
+slice-timing top-timing` report placed timing per mode, and `make eco`
+builds revision 2 on the routed top (the patched copies, their synthesis,
+the ECO and its views). `make signoff` rebuilds both levels and the ECO,
+compares the rebuilt base with release 1.3's hand-off manifest (`make
+base-identity`), runs the whole sign-off of the slice, then of the base top
+and of revision 2 side by side, then the project's own checks of both tops
+(`make own-checks` and `make own-checks-eco`). Only SIGNOFF PASS counts as
+signed off. `make eco-bench` runs the revision's testbench on its RTL, and
+`make eco-bench-base` shows it failing on release 1.3's. `make handoff
+RELEASE=1.4` gathers the hand-off views of both levels (GDS, LEF, Liberty
 and SPEF at SS, TT and FF, the routed and the scan-stitched netlists, the
 constraints of every mode and a table of each level's ECO spare cells) into
-`build/handoff/` with a manifest of sizes, checksums and the commit. The integration notes (`doc/integration.rst`)
-tell the chip and test teams how to use them.
+`build/handoff/`, and revision 2's set into `build/handoff/eco/`, each with
+a manifest of sizes, checksums and the commit and a `RELEASE.tsv` naming
+the release, the revision and its `ID`. The integration notes
+(`doc/integration.rst`) tell the chip and test teams how to use them.
 
 ## Continuous integration
 
@@ -219,9 +231,10 @@ and three routed ECO sessions to the top's flow). The commits after
 | `rtl/` | SystemVerilog RTL, one module per file; `opc_pkg.sv` holds the sizes |
 | `models/` | behavioural models of the two macros, with fault injection |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | functional changes made after the base masks, as patches to copies of the RTL and testbench (`ahb_error/`: revision 2) |
 | `model/` | the Python reference model and the coefficient generator |
 | `constraints/` | SDC for each mode at each level |
-| `flow/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/` | floorplan, power grid, scan, placement and check scripts; `flow/eco/` the ECO's stages |
 | `tools/` | everything that names a tool, and the synthesis script |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | the design descriptions that sign-off reads |
