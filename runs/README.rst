@@ -351,3 +351,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - ID and STATUS bit 5 messages on 1.3
      - `Revision 2 testbench <r14_bench.rst>`_
+   * - R14 ECO (work build, copy of release 1.3's build)
+     - 2fa618e
+     - opc_top, revision 2
+     - ECO to GDS and views; sign-off frozen, equiv, structure, crossings, placement, routing, timing, LVS, grid and size; own checks of the revision
+     - +532.2 (new endpoint), +6.9 worst (own, as 1.3)
+     -
+     - +55.2 (new endpoint)
+     -
+     - 0
+     - 13 spares, 33 nets rerouted on M1 to M5 and V1 to V4; M6 and up unchanged
+     - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
