@@ -357,3 +357,27 @@ What failed on the way
   of the global router's capacity, rerouted only the 33 nets, but the
   detailed router put short M6 jogs on four of them (M6 and V5 changed).
   The scratch route replaced it.
+
+Checks of the revision on the work build
+=========================================
+
+The work build's ECO top is byte-equal to the release run's (its DEF,
+``patch.tcl``, ``wires.tcl`` and tables compared), so these stand for it:
+
+- sign-off ``--only`` runs of a trial configuration like
+  ``signoff/eco/opc_top.toml``: frozen (15 items: base layers, ports, pins,
+  pin order, outline, and V5 to V9, M6 to M9 and Pad unchanged; cells
+  added, removed, resized and moved 0; nets rerouted 33), equiv (6 items),
+  structure, crossings, placement, routing, parasitics, slack (120 items),
+  electrical, corners, LVS, grid and size passed;
+- the own checks of the revision (``make own-checks-eco``): 7 passed.
+  Flat timing with the eight slices meets setup by +16.8 ps at SS
+  (capture; func +17.0) and hold by +6.1 ps at FF in every mode, against
+  +17.1 and +6.1 ps on release 1.3. The 2,510 port registers lie within
+  19.8 ps (SS) and 12.4 ps (FF) of the common mean, stitching is 2.94%,
+  no input port has a hold buffer it could lose, and the spare check
+  finds the 13 used spares wired as the ECO's table gives and the rest
+  tied, fixed and dont_touch;
+- ``make eco-eq``: the revision's routed netlist is equivalent to the
+  patched RTL. Without the register name given to the spare flip-flop in
+  the checker's copy, the checker found it unpaired and gave no answer.
