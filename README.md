@@ -12,7 +12,7 @@ with scan, memory BIST of all 72 macros, a TAP and an AHB-Lite slave.
 
 ![Routed top level](doc/img/opc_top.png)
 
-The routed top of release 1.3, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png).
+The routed top of release 1.3, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png). Revision 2's west end, with the nets its ECO rerouted in yellow and the spares it used boxed in cyan, is in [doc/img/opc_top_eco.png](doc/img/opc_top_eco.png).
 
 **Status: signed off. Release 1.3 is commit fb64517: one `make signoff` of a clean checkout of it ended in SIGNOFF PASS at both levels, and all 19 of the project's own checks pass.** Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98) and 1.2 (commit c680b28) stay rebuildable from their commits. RTL freeze is declared at commit
 8a62fc4: from there on, an RTL change needs a reason from a report, a review
@@ -34,9 +34,93 @@ OpenROAD's commands only; the router's own are in `tools/`.
 `signoff/pending` is empty. Records of every run are in `runs/` (with the
 commit of each in `runs/README.rst`), and short sign-off report excerpts,
 the own checks' lines and the hand-off manifest of the release build are in
-`runs/excerpts/`. The commits after fb64517 change only the run records,
-documents and pictures, which no build stage reads. CI passes on a clean
-clone (see Continuous integration below).
+`runs/excerpts/`. The commits after fb64517 add revision 2 (below) in new
+files and make targets, and change the run records, documents and
+pictures; none of them changes what the base build reads but the Makefile's
+include lines, whose only effect on the base is that the slice's synthesis
+runs again with the same result. CI passed on a clean clone of release
+1.3's inputs (see Continuous integration below).
+
+**Release 1.4 (revision 2) is built and checked, and its release run is
+open.** Revision 2 of the top (`ID` reads `32'h4F50_4302`, and `STATUS`
+bit 5 records an ERROR response) is a metal-only ECO on release 1.3's routed
+top, made and checked as the section Release 1.4 below gives. Its release
+run, one `make signoff` of a clean clone of commit 2fa618e (run R14),
+rebuilt release 1.3's base byte for byte and passed the slice's whole
+sign-off and the base top's, but it did not end within this working
+session and was stopped before revision 2's sign-off and the own checks of
+both tops had ended. Release 1.4 is
+therefore not released, and release 1.3 stays the signed-off release.
+
+## Release 1.4
+
+Release 1.4 is to be commit 2fa618e, revision 2 of the top: `ID` reads
+`32'h4F50_4302`, and `STATUS` bit 5 (`ahb_error`) records that a transfer
+ended in ERROR until software writes 1 to it (the interface document's
+register table and its section ERROR record). The change was made in metal
+alone on release 1.3's routed top, and 1.4's base is 1.3's, byte for byte:
+the `make signoff` of a clean checkout of 2fa618e rebuilt release 1.3's
+slice and top and found all 33 hand-off files equal to release 1.3's
+manifest (the two GDS files once their writer's time stamps are set
+aside).
+
+The release run (`make signoff THREADS=14 SIGNOFF_THREADS=8
+SIGNOFF_OPTIONS=--record` of a clean clone of 2fa618e; beside it ran only
+a seconds-long bad-case check, and in its last 15 minutes the revision's
+picture and long-axis sessions on the work build)
+was stopped after 226 minutes, when this working session had to land. By
+then:
+
+- the base identity check had found all 33 hand-off files of the rebuilt
+  base equal to release 1.3's manifest;
+- the slice's sign-off had ended in SIGNOFF PASS (28 checks passed);
+- the base top's sign-off had ended in SIGNOFF PASS (30 checks passed,
+  the rest not applicable), with release 1.3's figures: setup +24.3 ps,
+  hold +6.2 ps, 509.2 mW, drop 1.19%, clock slew 29.4 ps, port skew 16.9 ps;
+- revision 2's sign-off had passed 27 checks (lock, size, structure,
+  placement, design, frozen, LVS, crossings, grid, equiv, macros, power,
+  bench, parasitics, electrical, corners, slack, rtl, coverage, routing,
+  ir, gatesim, exceptions, clocks, constrained, sdc, mutants) and failed
+  none, with drc (223 of its windows done), levels, goals, faults and
+  record not yet reported;
+- the own checks of both tops had not started.
+
+Its ECO top is byte-equal to the work build's, on which the revision's own
+checks (7 of 7), its equivalence with the patched RTL and the sign-off
+checks of a trial configuration passed (the R14 record lists them). A whole
+`make signoff` of 2fa618e, with nothing beside it, is what stands between
+this revision and release 1.4.
+
+- The RTL and testbench changes are patches in `eco/ahb_error/`, which
+  `make eco-src` applies to copies under `build/eco/src`. Release 1.3's
+  sources, constraints, flow stages and settings are unchanged.
+- The ECO (`make eco`, `flow/eco.mk`, `flow/eco/`) starts from the top's
+  routed database as make rebuilds it: synthesis of the patched RTL, the
+  changed registers found by comparing that netlist with 1.3's routed
+  one, their cones rebuilt from their old nets where three literals do it,
+  the cones mapped onto the spare types alone, each cell bound to the
+  nearest free spare, the spare flip-flop's clock moved to the nearest
+  `hclk` leaf, dead gates cut and tied (none here), the 33 changed nets
+  routed alone with every other wire held, and the GDS and views written.
+  13 spares are used (one flip-flop, 12 gates), no cell is added, removed,
+  moved or resized, and only M1 to M5 with the vias V1 to V4 change.
+- Its sign-off is `signoff/eco/opc_top.toml`, with the top's locked limits,
+  a `[frozen]` table against 1.3's routed top and goals of no cell added,
+  removed, resized or moved. The revision's bench, coverage, mutants and
+  gate-level BIST run on the patched copies, and seven own checks run on
+  its top (flat timing, port registers, chains, scan flush, four-state run,
+  port hold buffers and the spares, which read the ECO's table of used
+  spares).
+- `make signoff` builds both levels and the ECO, checks the base against
+  1.3's manifest, runs the slice's sign-off, then the base top's and the
+  revision's side by side, then the own checks of both tops. `make
+  handoff` gathers 1.3's views and the revision's, each set with its own
+  manifest.
+
+The run record is `runs/r14_eco.rst` (the patch, the cones and their
+mapping, the spares, the clock hook-up, the nets and layers changed, timing
+before and after, and what failed on the way), and the bench's is
+`runs/r14_bench.rst`.
 
 ## Release 1.3
 
@@ -113,14 +197,21 @@ few ps; the slice's function cells stand 13 um2 under their 4,400 um2
 limit; the spares have not been used in a trial fix; two mutants of the
 top's draw survive, for reasons listed in `tb/README.rst`.
 
-Open and not looked into (all within their limits, listed in
-`runs/r12_spares.rst`): the slice's sign-off setup fell from +27.1 to
-+11.3 ps on the input path `wb_data[253]` to `u_wb.data_pin[253]`; its
-static drop rose from 0.182% to 0.235% at one spot in the crossbar; the
-top's own routed timing reads `u_sched.dst_q[12]` at +6.9 ps where flat
-timing reads +19.6 ps and sign-off +24.3 ps; the top keeps 382 more hold
-buffers than 1.2, because its ECO now gives up only what both corners
-allow.
+Read since (run R13, `runs/r13_readings.rst`): the slice's setup fell on
+`wb_data[253]` because its hold cell is one size larger at 1.3 (the spare
+stage's legalization changed the tree, and the tree stage's hold repair
+chose the larger cell, which the routed recovery keeps); the slice's drop
+rose at a clock buffer at a row end that the rebuilt tree placed there;
+and the top's own routed timing reads `u_sched.dst_q[12]` low because its
+sessions read the constraints before the parasitics and so count the port
+budgets from a register 13.9 ps past the mean. Two of these are base
+faults, listed for a later base release and not changed here: the routed
+sessions' order of constraints and parasitics (it also reaches the
+handed-off mode constraints, see the integration notes' Clock reference),
+and the routed hold recovery, which could try the next smaller hold cell
+before it takes one out (about 16 ps of the slice's input setup). The top
+keeps 382 more hold buffers than 1.2, because its ECO gives up only what
+both corners allow.
 
 ## Targets and results
 
@@ -161,6 +252,15 @@ allow.
 | Scan stitching wire | 3% | 2.93% slice, 2.94% top | own check, R12 |
 | Layout scripts outside `tools/` with a command or option that OpenROAD's help does not list | 0 | 0 (853 calls in 73 files) | own check, R12 |
 | Cells, synthesis, slice / top own / all levels | about 110,000 a level | 22,763 / 11,353 / 193,407 | R12 |
+| Revision 2: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (33 nets rerouted) | sign-off frozen, R14 work build |
+| Revision 2: layers changed | none of M8, M9 and their vias; aim none above M5 | M1 to M5 and V1 to V4; V5 to V9, M6 to M9 and the base layers unchanged | sign-off frozen and `rerouted.tsv`, R14 |
+| Revision 2: spares used | | 13 of the top's 308 (1 flip-flop, 12 gates, modules m00, m01, m19) | R14 |
+| Revision 2: flat timing, every mode at SS and FF | +6.0 ps setup at SS, 0 ps hold at FF | +16.8 ps setup at SS (capture; func +17.0), +6.1 ps hold at FF | own check, R14 work build |
+| Revision 2: port registers about the common clock mean | 41.7 ps | 19.8 ps (SS), 12.4 ps (FF) | own check, R14 work build |
+| Revision 2: scan stitching, top | 3% | 2.94% | own check, R14 work build |
+| Revision 2: input ports with a hold buffer they could lose | 0 | 0 | own check, R14 work build |
+| Revision 2: long-axis test paths, setup at SS (the grant path beside them) | 50 ps | +102.0 ps out, +106.4 ps back (grant +100.5 ps), as release 1.3 | `make long-axis`, R14 work build |
+| Revision 2: new and changed paths, setup at SS / hold at FF | 0 ps | worst +318.4 / +55.2 ps; the clock leaf's other registers +525.1 / +36.6 ps | R14 work build (record) |
 
 ## Using it
 
@@ -223,6 +323,12 @@ figures) with an empty build folder and an empty HOME at the default
 1.2's trial took 27; 1.3 adds the two `eco-spares` checks, their bad cases
 and three routed ECO sessions to the top's flow). The commits after
 37bd4e3 change only this page, the runs table and the pictures' notes, which no build stage or check reads.
+Revision 2 adds CI steps: the patched copies (`eco-src`), the revision's
+lock, design and bench checks beside the flow, its ECO through routing and
+equivalence (`eco-eq`), and the bad cases of its spare check, of the base
+identity check and of its bench on release 1.3's RTL. Each was run on the
+work build (the bench by the release run's sign-off of the revision); no
+whole CI run of this commit was made before it landed.
 
 ## Where things are
 
