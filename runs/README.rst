@@ -362,3 +362,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 13 spares, 33 nets rerouted on M1 to M5 and V1 to V4; M6 and up unchanged
      - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
+   * - R14 release run (stopped)
+     - 2fa618e
+     - both, revision 2
+     - make signoff of a clean clone: base identity 33 of 33, slice SIGNOFF PASS, base top SIGNOFF PASS, revision 2 27 checks passed and none failed when stopped at 226 minutes
+     - +24.3 (base top, sign-off)
+     - 0
+     - +6.2 (base top, sign-off)
+     -
+     - 0
+     - revision 2's drc and the own checks not reached
+     - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_

@@ -381,3 +381,43 @@ The work build's ECO top is byte-equal to the release run's (its DEF,
 - ``make eco-eq``: the revision's routed netlist is equivalent to the
   patched RTL. Without the register name given to the spare flip-flop in
   the checker's copy, the checker found it unpaired and gave no answer.
+
+The release run
+===============
+
+One ``make signoff THREADS=14 SIGNOFF_THREADS=8 SIGNOFF_OPTIONS=--record``
+of a clean clone of 2fa618e started at 12:03 and was stopped after 226
+minutes, when the working session had to land. It had built both levels
+and the ECO (its ECO top byte-equal to the work build's), and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - Base identity against release 1.3's manifest
+     - 33 of 33 files equal, the two GDS apart from their writer's time
+       stamps
+   * - Slice sign-off
+     - SIGNOFF PASS, 28 checks passed (38 minutes)
+   * - Base top sign-off (beside the revision's)
+     - SIGNOFF PASS, 30 checks passed (record included), setup +24.3 ps,
+       hold +6.2 ps, 509.2 mW, drop 1.19%: release 1.3's figures
+   * - Revision 2's sign-off
+     - 27 checks passed, none failed; drc (223 of its windows done),
+       levels, goals, faults and record not reported when stopped
+   * - Own checks of both tops
+     - not started
+
+Beside it ran only a seconds-long bad-case check, and in its last 15
+minutes the revision's picture and long-axis sessions on the work build.
+The run is not a release: release 1.4 needs a whole ``make signoff`` that
+ends, with nothing beside it. At the two tops' pace here (4 threads each),
+the revision's sign-off needs about 35 more minutes and the own checks
+about 30, so a run of about 4 h 45 min from its start; it should be started
+first in a session.
+
+Long-axis paths (``make long-axis`` on the work build) are as at release
+1.3 on both tops: +102.0 ps out to the slices, +106.4 ps back and the grant
+path +100.5 ps at SS.
