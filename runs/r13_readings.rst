@@ -256,8 +256,8 @@ the clock terms:
      - +24.3
 
 The flow's own figure is low because of the register that its input
-delays count from. The port constraints call the helper's
-``at_mean_arrival``, which takes the register nearest the mean clock
+delays count from. The port constraints call ``at_mean_arrival``, a
+procedure of the sign-off command's SDC library, which takes the register nearest the mean clock
 arrival at the moment the constraints are read. ``flow/top/route_timing.tcl``
 reads them right after the database and extracts the parasitics later, so
 the register is chosen on clock arrivals without wires, which read about
