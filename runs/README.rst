@@ -373,3 +373,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - revision 2's drc and the own checks not reached
      - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
+   * - R14 ECO trials (work build, not released)
+     - d8b705e to c97ecc1
+     - opc_top, revision 2
+     - whole cones (19 spare cells, too many AO32); routing on the whole database (top layer M5: 4,019 nets rerouted, stopped; M6 and M7 out of the global router: four nets with M6 jogs); first equivalence run with no answer
+     -
+     -
+     -
+     -
+     -
+     - each led to the fix in the record (cones from old nets, scratch route, spare renamed for the checker)
+     - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
+   * - R14 first release run (stopped)
+     - ed983ee
+     - both
+     - make signoff of a clean clone, stopped 15 minutes in during the top's flow
+     -
+     -
+     -
+     -
+     -
+     - stopped to add the hand-off's release naming and the equivalence fix
+     - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_

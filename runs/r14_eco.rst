@@ -350,6 +350,13 @@ What failed on the way
 - Whole cones: 19 spare cells with eight AO32 (above).
 - The mapping refused a library without a buffer (its message is in
   ``tools/README.rst``).
+- The equivalence check of the ECO's netlist first ended with no answer:
+  the checker pairs registers by name and found the spare flip-flop
+  unpaired. Its netlist copy now gives the spare the register's name
+  (``tools/eq_spare_names.py``), and it proves the revision equivalent.
+- A first release run, of commit ed983ee, was stopped 15 minutes in, during
+  the top's flow, to add the hand-off's ``RELEASE.tsv`` (release, revision,
+  ID and commit) and that equivalence fix to the release commit.
 - Routing the whole database with its top layer at M5 had the router
   route every net with wires above M5 anew (4,019 nets); the run was
   stopped.
