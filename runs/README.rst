@@ -395,3 +395,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - stopped to add the hand-off's release naming and the equivalence fix
      - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
+   * - R14 CI trial
+     - 0741caa
+     - both, revision 2
+     - .ci/run on a clean clone, empty HOME, 8 + 6 threads: 53 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     - 30 minutes by its own count (the revision's bench beside the flow)
+     - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_

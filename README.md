@@ -38,8 +38,8 @@ the own checks' lines and the hand-off manifest of the release build are in
 files and make targets, and change the run records, documents and
 pictures; none of them changes what the base build reads but the Makefile's
 include lines, whose only effect on the base is that the slice's synthesis
-runs again with the same result. CI passed on a clean clone of release
-1.3's inputs (see Continuous integration below).
+runs again with the same result. CI passes on a clean clone (see
+Continuous integration below).
 
 **Release 1.4 (revision 2) is built and checked, and its release run is
 open.** Revision 2 of the top (`ID` reads `32'h4F50_4302`, and `STATUS`
@@ -326,9 +326,11 @@ and three routed ECO sessions to the top's flow). The commits after
 Revision 2 adds CI steps: the patched copies (`eco-src`), the revision's
 lock, design and bench checks beside the flow, its ECO through routing and
 equivalence (`eco-eq`), and the bad cases of its spare check, of the base
-identity check and of its bench on release 1.3's RTL. Each was run on the
-work build (the bench by the release run's sign-off of the revision); no
-whole CI run of this commit was made before it landed.
+identity check and of its bench on release 1.3's RTL. `.ci/run` on a clean
+clone of commit 0741caa with an empty build folder and an empty HOME, at
+the default 8 + 6 threads: 53 steps passed, 0 failed, none open, in 30
+minutes by its own count. The commits after 0741caa change only the run
+records.
 
 ## Where things are
 
