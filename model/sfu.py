@@ -164,16 +164,17 @@ def normalize(func, y, scale, sign, special):
     sign = np.where(is_log, (total < 0).astype(np.int64), sign)
     value = np.abs(total)
 
-    width = 35
+    # Wide enough for LOG2's integer part at exponent 127 with y up to 2.07
+    width = 36
     lead = np.zeros_like(value)
     for bit in range(width):
         lead = np.where(value >> bit != 0, bit, lead)
     nonzero = value != 0
     leading_zeros = np.where(nonzero, width - 1 - lead, width)
     normal = (value << np.minimum(leading_zeros, width - 1)) & ((1 << width) - 1)
-    mantissa = normal >> 11
-    round_bit = (normal >> 10) & 1
-    exponent = 133 - leading_zeros + np.where(is_log, 0, scale)
+    mantissa = normal >> (width - 24)
+    round_bit = (normal >> (width - 25)) & 1
+    exponent = 127 + width - 1 - Y_FRAC - leading_zeros + np.where(is_log, 0, scale)
 
     rounded = mantissa + round_bit
     carry = rounded >> 24

@@ -98,7 +98,7 @@ module opc_sfu
   localparam int CONTEXT_W = 13;
 
   logic                 poly_valid;
-  logic [28:0]          poly_value;
+  logic signed [30:0]   poly_value;
   logic [CONTEXT_W-1:0] poly_context;
 
   opc_sfu_poly #(

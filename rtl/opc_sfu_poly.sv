@@ -1,7 +1,8 @@
 // Quadratic C0 + C1*dx + C2*dx*dx of one lane in fixed point.
 // The square of the offset is formed while the table is read. Each product is split
 // into two halves of ten offset bits, one stage each for the halves and the final sum,
-// and the sum keeps 28 fraction bits, truncated.
+// and the sum keeps 28 fraction bits, truncated, with its sign and two integer bits,
+// since a loaded table can take the value outside [0, 2).
 module opc_sfu_poly #(
   parameter int CONTEXT_W = 1
 ) (
@@ -15,7 +16,7 @@ module opc_sfu_poly #(
   input  logic [63:0]          tbl_rd_data,
 
   output logic                 out_valid,
-  output logic [28:0]          out_value,
+  output logic signed [30:0]   out_value,
   output logic [CONTEXT_W-1:0] out_context
 );
 
@@ -87,7 +88,7 @@ module opc_sfu_poly #(
              + (47'(square_term_high_5) <<< 10);
 
   always_ff @(posedge clk) begin
-    out_value <= 29'(sum >>> 16);
+    out_value <= 31'(sum >>> 16);
     out_context <= context_5;
   end
 

@@ -1,6 +1,6 @@
 // Normalization and rounding of one lane's polynomial value to FP32.
-// LOG2 first adds the argument's exponent as the integer part and takes the magnitude.
-// The value is then normalized, rounded to nearest with ties away from zero, and
+// LOG2 first adds the argument's exponent as the integer part. The magnitude of the
+// value is then normalized, rounded to nearest with ties away from zero, and
 // results outside the normal range become infinity or a zero of the same sign.
 module opc_sfu_round
   import opc_pkg::*;
@@ -9,7 +9,7 @@ module opc_sfu_round
   input  logic        rst_n,
 
   input  logic        in_valid,
-  input  logic [28:0] in_value,
+  input  logic signed [30:0] in_value,
   input  logic [7:0]  in_scale,
   input  logic        in_sign,
   input  logic        in_special,
@@ -25,27 +25,29 @@ module opc_sfu_round
   localparam logic [1:0] KIND_INF = 2'd2;
 
   // LOG2 integer part and magnitude
-  logic [8:0]  integer_sum;
-  logic [36:0] log_total;
-  logic        log_negative;
-  logic [34:0] log_magnitude;
+  logic signed [36:0] log_total;
+  logic               log_negative;
+  logic [35:0]        log_magnitude;
+  logic               value_negative;
+  logic [35:0]        value_magnitude;
 
-  assign integer_sum = {in_scale[7], in_scale} + {8'd0, in_value[28]};
-  assign log_total = {integer_sum, in_value[27:0]};
-  assign log_negative = integer_sum[8];
-  assign log_magnitude = 35'(log_negative ? 37'd0 - log_total : log_total);
+  assign log_total = (37'(signed'(in_scale)) <<< 28) + 37'(in_value);
+  assign log_negative = log_total[36];
+  assign log_magnitude = 36'(log_negative ? -log_total : log_total);
+  assign value_negative = in_value[30];
+  assign value_magnitude = 36'(value_negative ? -37'(in_value) : 37'(in_value));
 
-  // Value and exponent base, 133 places bit 28 at the unbiased exponent zero
+  // Value and exponent base, 134 places bit 28 at the unbiased exponent zero
   logic        valid_7;
-  logic [34:0] magnitude_7;
+  logic [35:0] magnitude_7;
   logic [9:0]  base_7;
   logic        sign_7;
   logic        special_7;
   logic [1:0]  kind_7;
 
   always_ff @(posedge clk) begin
-    magnitude_7 <= in_log ? log_magnitude : {6'd0, in_value};
-    base_7 <= 10'd133 + (in_log ? 10'd0 : {{2{in_scale[7]}}, in_scale});
+    magnitude_7 <= in_log ? log_magnitude : value_magnitude;
+    base_7 <= 10'd134 + (in_log ? 10'd0 : {{2{in_scale[7]}}, in_scale});
     sign_7 <= (in_log && !in_special) ? log_negative : in_sign;
     special_7 <= in_special;
     kind_7 <= in_kind;
@@ -56,15 +58,15 @@ module opc_sfu_round
   logic [23:0] normal;
 
   always_comb begin
-    leading_zeros = 6'd35;
-    for (int position = 0; position < 35; position++) begin
+    leading_zeros = 6'd36;
+    for (int position = 0; position < 36; position++) begin
       if (magnitude_7[position]) begin
-        leading_zeros = 6'(34 - position);
+        leading_zeros = 6'(35 - position);
       end
     end
   end
 
-  assign normal = 24'((magnitude_7 << leading_zeros) >> 10);
+  assign normal = 24'((magnitude_7 << leading_zeros) >> 11);
 
   // Normalized fraction with its round bit, the leading one dropped
   logic        valid_8;
@@ -80,7 +82,7 @@ module opc_sfu_round
     fraction_8 <= normal[23:1];
     round_8 <= normal[0];
     exponent_8 <= base_7 - {4'd0, leading_zeros};
-    zero_8 <= magnitude_7 == 35'd0;
+    zero_8 <= magnitude_7 == 36'd0;
     sign_8 <= sign_7;
     special_8 <= special_7;
     kind_8 <= kind_7;
