@@ -136,7 +136,9 @@ Issue port (``core_clk``)
      - out
      - Registered, and forced low at once while the synchronized core reset
        is low. High when the pending table can take an instruction at the
-       coming edge. It does not depend on ``iss_valid``.
+       coming edge. It does not depend on ``iss_valid``. An entry is freed by
+       the dispatch registered at edge k and can take an instruction at edge
+       k + 1.
    * - ``iss_kind``
      - 2
      - in
@@ -494,7 +496,7 @@ Latency and rate
      - 8
      - 9
    * - Special function, to ``sfu_valid``
-     - 7 + ``SFU_LAT`` = 19
+     - 7 + ``SFU_LAT`` (19, or 17 at ``LANES = 2``)
      - stated here only
 
 "No bank conflict" means that no other read, of this or another instruction,
@@ -504,13 +506,15 @@ latency of 9. The read schedule that the arbiter follows under conflicts is
 given in Arbitration below, and every instruction's latency follows from it:
 the last read granted at edge g gives operands in cycle g + 6 or later.
 
-Instructions are delivered in acceptance order, over ``opd_*`` and ``sfu_*``
-together. Two FP64 instructions are dispatched at least two cycles apart,
-and two special-function instructions at least ``LANES`` cycles apart. A stream of conflict-free instructions of one kind is
-therefore delivered at one a cycle (FP32), one every two cycles (FP64) or
-one every ``LANES`` cycles (special function). For 256 instructions, the
-count from the first delivery to one past the last is 256, 511 and 1021 at
-``LANES = 4``.
+Instructions are dispatched in acceptance order, and each of ``opd_*`` and
+``sfu_*`` delivers in that order. FP32 and FP64 instructions accepted after a
+special function can be delivered before its result. Two FP64 instructions
+are dispatched at least two cycles apart, and two special-function
+instructions at least ``LANES`` cycles apart. A stream of conflict-free
+instructions of one kind is therefore delivered at one a cycle (FP32), one
+every two cycles (FP64) or one every ``LANES`` cycles (special function). For
+256 instructions, the count from the first delivery to one past the last is
+256, 511 and 1021 at ``LANES = 4``.
 
 An instruction with no sources enabled still takes a collector and is
 delivered in order with zero operands. It counts as read from the edge that
@@ -584,9 +588,11 @@ each:
 #. An instruction gets a collector at its first grant. Each slice has three
    collectors, and the lowest free one is taken. A collector is free from the
    cycle after the one in which its dispatch was registered. An instruction
-   that cannot get a collector is not granted in that cycle.
-#. An instruction is dispatched in the cycle of its last grant or later, in
-   acceptance order and with the spacings given under Latency and rate.
+   that cannot get a collector is not granted in that cycle, and its
+   requests do not block younger instructions' reads.
+#. An instruction is dispatched in the first cycle, from that of its last
+   grant on, that acceptance order and the spacings given under Latency and
+   rate allow.
 
 For example, instruction A (older) reads r5 as FP32 and instruction B reads
 the pair r4, r5 as FP64, both pending in one cycle. Bank 1 grants A's r5 and
@@ -599,7 +605,8 @@ Special-function path
 A special-function instruction is dispatched like the others, and its source
 is copied into the slice's special-function unit at dispatch, so its
 collector is free at once. The unit works on one lane a cycle and presents
-all lanes of the instruction together on ``sfu_*``.
+all lanes of the instruction together on ``sfu_*``. Results are computed
+on every lane, whatever ``iss_mask`` holds.
 
 The unit reads its coefficients from a 256 x 64 single-port table in each
 slice, loaded over AHB-Lite (see Table load). The table is valid once a
@@ -649,7 +656,8 @@ Where requests meet
    * - BIST start while instructions are in flight
      - ``iss_ready`` and ``wb_ready`` fall, and every instruction and
        writeback already accepted is completed and delivered. The run
-       starts once the block is idle.
+       starts once the block is idle. A special-function instruction accepted
+       before a BIST start returns its table result or the quiet NaN.
    * - AHB-Lite table access while special-function instructions read the
        table
      - The access waits (``ahb_hreadyout`` low) until every special-function
@@ -666,12 +674,14 @@ Where requests meet
        its arguments, so every instruction dispatched after a commit that
        clears ``tbl_valid`` returns the quiet NaN until the 256th commit.
    * - AHB-Lite table access during a BIST run
-     - The access waits, with ``ahb_hreadyout`` low, until the run ends.
+     - A commit or readback waits, with ``ahb_hreadyout`` low, until the run
+       ends. The other core-side registers answer during a run.
    * - BIST start while an AHB-Lite table access waits
      - The run waits until the access has finished.
    * - Core reset while an AHB-Lite access to a core-side register waits
-     - The access ends in ERROR. A request that was already high when the
-       core reset ended is refused with ERROR rather than performed.
+     - The access ends in ERROR, and may or may not have been performed. A
+       request that was already high when the core reset ended is refused
+       with ERROR rather than performed.
    * - Fabric reset while an access to a core-side register is in flight
      - The access is performed once or not at all, and the core never
        performs it later.
@@ -740,19 +750,20 @@ the testbench must not assume a fixed number of wait states.
      - ``BIST_FAIL1``
      - RO
      - core
-     - Fail bits of macros 32 to 63
+     - Fail bits of macros 32 to 63. At ``LANES = 2`` the fail bits are
+       39:0, so bits 31:8 read 0.
    * - 0x018
      - ``BIST_FAIL2``
      - RO
      - core
-     - Fail bits of macros 64 to 71 in bits 7:0
+     - Fail bits of macros 64 to 71 in bits 7:0. Reads 0 at ``LANES = 2``.
    * - 0x020
      - ``TBL_ADDR``
      - RW
      - core
      - Bits 7:0 table entry, bits 10:8 slice for readback. A write also
-       restarts the load count. Reads return the current entry, which each
-       commit advances.
+       restarts the load count. Reads return the current entry in bits 7:0
+       and the slice in bits 10:8, and each commit advances the entry.
    * - 0x024
      - ``TBL_WDATA_LO``
      - RW
@@ -819,7 +830,9 @@ Table load and readback
 A load is a write of 0 to ``TBL_ADDR`` followed by 256 pairs of writes to
 ``TBL_WDATA_LO`` and ``TBL_WDATA_HI``. The 256th commit since the last
 ``TBL_ADDR`` write sets ``tbl_valid``. Every other commit clears it, and so do
-a core reset and a BIST start. A ``TBL_ADDR`` write alone leaves it as it is.
+a core reset and a BIST start. A core reset or a BIST start also ends a load
+in progress, so only a load begun by a ``TBL_ADDR`` write after it sets
+``tbl_valid``. A ``TBL_ADDR`` write alone leaves it as it is.
 A commit reaches all eight tables at once, and ``TBL_ADDR`` then reads back
 the next entry.
 
@@ -863,9 +876,10 @@ state, so it is known from ``trst_n`` on.
    * - 4'h9
      - BIST_STATUS
      - 76
-     - Loaded at Capture-DR. Bits 71:0 fail bits (0 until a run is done),
-       72 done, 73 busy, 74 ``tbl_valid``, 75 ``core_reset``. Every bit is
-       a synchronized copy of core state.
+     - Loaded at Capture-DR. ``8 x MACROS`` fail bits (0 until a run is
+       done), then done, busy, ``tbl_valid`` and ``core_reset`` (76 bits at
+       ``LANES = 4``, with done at bit 72, and 44 at ``LANES = 2``). Every
+       bit is a synchronized copy of core state.
    * - 4'hF, others
      - BYPASS
      - 1
@@ -907,9 +921,10 @@ other two running.
      - The pending table, every pipeline and collector in the top and the
        slices, the special-function units, the BIST controller (``bist_done``
        and the fail bits), the table control with its load count, its entry
-       and slice, and ``tbl_valid``. Instructions and writebacks in flight are
-       lost. The register file and the tables keep their contents, but the
-       table must be loaded again since ``tbl_valid`` is cleared.
+       and slice, and ``tbl_valid``. ``TBL_WDATA_LO`` keeps its value.
+       Instructions and writebacks in flight are lost. The register file and
+       the tables keep their contents, but the table must be loaded again
+       since ``tbl_valid`` is cleared.
      - ``STATUS.core_reset`` and TAP status bit 75 are set. A core-side
        AHB-Lite access that is waiting ends in ERROR, and so does every new
        one until the core is ready. A TAP BIST start that is crossing, or

@@ -194,9 +194,10 @@ used only with a run record that shows why.
 The latency limits bind the operand port and are measured on instructions
 issued alone. With a back-to-back FP64 stream the pending table fills and
 acceptance-to-delivery grows to about 15 cycles, which is queueing rather
-than latency. The special-function result leaves ``SFU_LAT`` = 12 edges after
-the unit captures its arguments at E6, which gives 19 cycles from acceptance
-at ``LANES = 4``.
+than latency. The special-function result leaves ``SFU_LAT`` = 8 + ``LANES``
+edges (12 at ``LANES = 4``, 10 at ``LANES = 2``) after the unit captures its
+arguments at E6, which gives 19 cycles from acceptance at ``LANES = 4`` and
+17 at ``LANES = 2``.
 
 Throughput
 ----------
