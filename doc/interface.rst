@@ -11,11 +11,15 @@ execution pipes also enters on the north side. The top holds eight lane slices
 arbiter, the AHB-Lite slave, the TAP and the BIST controller at its west end.
 
 This document gives what can be seen at the ports and registers of both
-levels. It describes two revisions of the top, which differ only in the
-AHB-Lite slave's ``ID`` and ``STATUS`` registers: revision 1 (``ID`` reads
-``32'h4F50_4301``, releases 1.0 to 1.3) and revision 2 (``ID`` reads
-``32'h4F50_4302``, release 1.4), which adds ``STATUS.ahb_error``. Where this
-document gives no revision, a statement holds for both. Sizes come from ``opc_pkg`` and are shown at ``LANES = 4``, where the
+levels. It describes two revisions, which differ in the AHB-Lite slave's
+``ID`` and ``STATUS`` registers: revision 1 (``ID`` reads ``32'h4F50_4301``,
+releases 1.0 to 1.3) and revision 2 (``ID`` reads ``32'h4F50_4302``, release
+1.4), which adds ``STATUS.ahb_error``. Revision 1 also differs in three
+behaviours, for which this document gives revision 2's: a fabric reset
+during a table access, a one-edge ``hresetn``, and a loaded table word whose
+quadratic leaves [0, 2) (see the integration notes, section Revision 2).
+Elsewhere, where this document gives no revision, a statement holds for
+both. Sizes come from ``opc_pkg`` and are shown at ``LANES = 4``, where the
 warp is 32 lanes wide (``WARP = 32``). At ``LANES = 2`` every per-lane bus
 narrows to 16 lanes and nothing else at the ports changes.
 
@@ -684,7 +688,12 @@ Where requests meet
        with ERROR rather than performed.
    * - Fabric reset while an access to a core-side register is in flight
      - The access is performed once or not at all, and the core never
-       performs it later.
+       performs it later. A commit or readback that has not yet gone out to
+       the table is dropped, and one that has gone out is performed. After a
+       cut readback, ``TBL_RDATA_HI`` holds either the earlier readback's
+       high word or the cut one's. Every access after the reset is answered
+       with its own answer, at any ratio of the ``clk`` and ``hclk``
+       frequencies.
    * - TAP BIST start while the core is in reset, or while an earlier TAP
        start is still crossing
      - Ignored
@@ -930,7 +939,8 @@ other two running.
        one until the core is ready. A TAP BIST start that is crossing, or
        that is updated meanwhile, is dropped.
    * - ``hresetn``
-     - The AHB-Lite slave and the fabric side of its handshake
+     - The AHB-Lite slave (its state and response flops asynchronously) and
+       the fabric side of its handshake
      - A core-side access in flight is either performed once or not at all,
        never later. Core traffic, a BIST run and a table load in progress
        carry on.
@@ -957,10 +967,11 @@ No port takes a transfer while the logic behind it is in reset:
   delivery is a complete and correct one for an instruction accepted before
   the reset. From then on they stay low until new instructions arrive.
 * While ``hresetn`` is low the AHB-Lite slave takes no transfer and holds
-  ``ahb_hreadyout`` high with OKAY. An access whose address phase is in the
-  first ``hclk`` cycle after ``hresetn`` rises is taken. Its data phase is
-  held with ``ahb_hreadyout`` low until the internal fabric reset ends, two
-  ``hclk`` edges after ``hresetn`` rises, and it then completes normally.
+  ``ahb_hreadyout`` high with OKAY, from the moment it falls. An access whose
+  address phase is in the first ``hclk`` cycle after ``hresetn`` rises is
+  taken. Its data phase is held with ``ahb_hreadyout`` low until the internal
+  fabric reset ends, two ``hclk`` edges after ``hresetn`` rises, and it then
+  completes normally.
 * While ``trst_n`` is low the TAP stays in Test-Logic-Reset and updates
   nothing. It also ignores the first two rising edges of ``tck`` after
   ``trst_n`` rises, while its reset synchronizer releases.
@@ -990,12 +1001,13 @@ and acknowledge levels.
        reset is refused with ERROR afterwards.
    * - ``hresetn``
      - 1 edge of ``hclk``
-     - The slave's state and response flops take ``hresetn`` itself as a
-       synchronous reset, and its request to the core is cleared by the
-       synchronized fabric reset, which stays low for two more edges. The
-       core side drops its acknowledge when it sees the request fall, and
-       the fabric side sends no core-side request for seven ``hclk`` cycles
-       after its reset, so a late answer cannot be taken for a new access.
+     - ``hresetn`` clears the slave's state and response flops
+       asynchronously, and the synchronized fabric reset, which stays low
+       for two more edges, cuts its request to the core. ``hresetn`` must
+       still be released synchronously to ``hclk``. The slave withdraws a
+       cut request only once the core side has seen it, and sends the next
+       one only once the core side has seen it fall, so after a fabric reset
+       the first core-side access can take a few more wait states.
    * - ``trst_n``
      - none
      - The TAP is cleared asynchronously, with ``tck`` running or not.

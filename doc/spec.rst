@@ -83,36 +83,38 @@ Clocks and resets
      - 20 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous. Every signal that crosses between them
-goes through a two-stage synchronizer (``opc_sync``), and every crossing path
-is bounded at one core period in the constraints. Multi-bit transfers use a
+The three clocks are asynchronous. Every signal that crosses between them goes
+through a two-stage synchronizer (``opc_sync``), and every crossing path is
+bounded at one core period in the constraints. Multi-bit transfers use a
 request level with its data held steady beside it. The AHB-Lite path to the
-core-side registers is a four-phase handshake. A request that one side drops
-in reset can still be taken by the core and answered a few core cycles later,
-so after such a drop the fabric side keeps the channel closed for seven
-``hclk`` cycles, long enough for a late answer to clear its synchronizer.
-A request is therefore never answered late to the wrong access or performed
-twice. The TAP's BIST start is a level that the core echoes back, and a level
-that rose before or during a core reset never starts a run.
+core-side registers is a four-phase handshake. A request that the fabric side
+cuts, in a fabric reset or when the core goes down, can still reach the core
+after the cut. The fabric side therefore withdraws a cut request only once the
+core side has seen it, and sends the next one only once the core side has seen
+it fall. A request is then never answered to the wrong access or performed
+twice, at any ratio of the ``clk`` and ``hclk`` frequencies, and a cut commit
+or readback is dropped unless it has already gone out to the table. The TAP's
+BIST start is a level that the core echoes back, and a level that rose before
+or during a core reset never starts a run.
 
 Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are
 asserted asynchronously and released through a reset synchronizer
-(``opc_rst_sync``) in their own domain. Every other flop uses the
-synchronized reset as a synchronous reset or has none, because ASAP7 has no
-scan flop with an asynchronous clear. The synchronized core reset is
-registered at the middle of the north strip, again above each slice, and
-once more at the slice's pins, and that last copy resets every pipeline of
-the slice at the same edge. The TAP controller and its update
-registers are the exception. They are cleared asynchronously, through a
-reset synchronizer on ``tck`` that ``trst_n`` clears at once, since ``tck``
-may stand still during a TAP reset. They and the reset synchronizers are kept
-out of the scan chains. The fabric side of the AHB-Lite slave takes
-``hresetn`` itself as the synchronous reset of its state and response flops,
-so that an address phase in the first cycle after ``hresetn`` rises is
-captured and then held until the synchronized fabric reset has ended. AHB
-releases ``hresetn`` synchronously to ``hclk``, so its release is timed as
-a ``fabric_clk`` input with the AHB-Lite budget rather than bounded as an
-asynchronous crossing.
+(``opc_rst_sync``) in their own domain. Every other flop uses the synchronized
+reset as a synchronous reset or has none, because ASAP7 has no scan flop with
+an asynchronous clear. The synchronized core reset is registered at the middle
+of the north strip, again above each slice, and once more at the slice's pins,
+and that last copy resets every pipeline of the slice at the same edge. The
+TAP controller and its update registers are one exception. They are cleared
+asynchronously, through a reset synchronizer on ``tck`` that ``trst_n`` clears
+at once, since ``tck`` may stand still during a TAP reset. The AHB-Lite
+slave's state and response flops are the other. ``hresetn`` clears them
+asynchronously, so that a reset of one edge, falling at any moment, leaves the
+slave idle with ``ahb_hreadyout`` high, and an address phase in the first
+cycle after ``hresetn`` rises is captured and then held until the synchronized
+fabric reset has ended. Both groups and the reset synchronizers are kept out
+of the scan chains. AHB releases ``hresetn`` synchronously to ``hclk``, so its
+release is timed as a ``fabric_clk`` input with the AHB-Lite budget rather
+than bounded as an asynchronous crossing.
 
 No port takes a transfer while the logic behind it is in reset. Each slice
 returns a reset-done flag once its reset has passed through every pipeline,
@@ -380,9 +382,14 @@ A table word holds three coefficients:
 
 The unit computes ``y = C0 + C1*dx + C2*dx2``, where ``dx2`` is the square of
 ``dx`` truncated to 20 bits, and keeps 28 fraction bits of ``y`` by
-truncation. It then normalizes ``y``, rounds the magnitude to nearest with
-ties away from zero, and applies the exponent from the reduction. Results
-that overflow become infinity of their sign, and results below the smallest
+truncation. A loaded table can take ``y`` outside [0, 2), since C0 reaches
+2 - 2^-26 and C1 and C2 are signed, so ``y`` lies between about -0.07 and
+2.07. The unit therefore keeps ``y``'s sign and two integer bits with its 28
+fraction bits, adds LOG2's integer part, and normalizes the magnitude. For
+the other functions a negative ``y`` gives that magnitude with the sign from
+the reduction, as ``model/sfu.py`` does. The unit rounds the magnitude to
+nearest with ties away from zero, and applies the exponent from the
+reduction. Results that overflow become infinity of their sign, and results below the smallest
 normal number become a zero of their sign. Denormal arguments are taken as
 zero of their sign.
 
@@ -480,24 +487,16 @@ placement-ordered and each is within 2% of the longest at its level. The top
 ports ``scan_in[39:0]`` and ``scan_out[39:0]`` carry the top's chains as 0 to
 7 and chain ``c`` of slice ``s`` as ``8 + 4*s + c``. A lockup latch sits
 wherever a chain crosses a clock domain or a slice boundary. Stitching must
-stay under 3% of the routed signal wirelength. The reset synchronizers and
-the TAP controller are left out of the chains, and so are the ECO spare
-flip-flops (Floorplan, ECO spare cells).
+stay under 3% of the routed signal wirelength. The reset synchronizers, the
+TAP controller and the AHB-Lite slave's state and response flops are left
+out of the chains, and so are the ECO spare flip-flops (Floorplan, ECO spare
+cells).
 
 The ECO spares are not tested. Their inputs are tied and their outputs open,
 so no pattern can set or observe them. Counted as two stuck-at faults a
 pin, a slice module has 42 pins and 84 faults and a top module 49 pins and
 98 faults, which gives 3,360 faults in each slice (40 modules) and
 2,156 at the top (22 modules), all of them untested.
-
-Revision 2 of the top (release 1.4) uses 13 of the top's spares for its
-metal-only change: the ``STATUS.ahb_error`` flip-flop and 12 gates. The
-flip-flop keeps its scan input and scan enable on the module's low tie, so
-it stays off the chains, and no pattern can set or observe it. Its own
-faults and those of the gates that only it observes are therefore not
-tested by scan. The gates that feed ``ahb_hrdata[0]``, ``[1]`` and ``[5]``
-are observed through those registers, which are on the chains. The fault
-counts of revision 2 have not been worked out again.
 
 The scan ports are declared in the RTL from the start, so that the views and
 the RTL agree. Flops are swapped to scan flops after the floorplan and
