@@ -6,7 +6,10 @@
 // acknowledge handshake, with HREADYOUT low until the answer comes back, and the
 // core side decides whether the register exists. A core-side access gets ERROR
 // at once while the core is in reset or not ready, and one that is waiting when
-// the core goes down is abandoned with ERROR.
+// the core goes down is abandoned with ERROR. A request cut by a fabric reset or
+// by the core going down is withdrawn once the core has seen it, and the next
+// one waits until the core has seen it fall, so an answer always belongs to the
+// request that is up, whatever the ratio of the clocks.
 module opc_ahb
   import opc_pkg::*;
 (
@@ -33,6 +36,7 @@ module opc_ahb
   output logic        req_write,
   output logic [31:0] req_wdata,
   input  logic        core_ack,
+  input  logic        core_seen,
   input  logic        resp_err,
   input  logic [31:0] resp_rdata,
 
@@ -44,12 +48,6 @@ module opc_ahb
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4F50_4302;
-
-  // hclk cycles that a request dropped without an answer keeps the channel
-  // busy. The core may still take it and answer for up to four core cycles,
-  // and the answer needs three more hclk edges to clear our synchronizer, so
-  // seven cycles cover a core clock as slow as hclk.
-  localparam logic [2:0] HOLDOFF = 3'd7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -70,6 +68,7 @@ module opc_ahb
   logic       size_word;
 
   logic       ack_sync;
+  logic       seen_sync;
   logic       up_sync;
   logic       valid_sync;
   logic       busy_sync;
@@ -77,7 +76,7 @@ module opc_ahb
 
   logic       accept;
   logic       channel_free;
-  logic [2:0] holdoff;
+  logic       req_cut;
   logic       send;
   logic       answer_fabric;
   logic [31:0] status_word;
@@ -86,11 +85,11 @@ module opc_ahb
 
   // Core-side status and handshake answers
   opc_sync #(
-    .WIDTH (5)
+    .WIDTH (6)
   ) u_sync (
     .clk (hclk),
-    .d   ({core_ack, core_up, tbl_valid, bist_busy, bist_done}),
-    .q   ({ack_sync, up_sync, valid_sync, busy_sync, done_sync})
+    .d   ({core_ack, core_seen, core_up, tbl_valid, bist_busy, bist_done}),
+    .q   ({ack_sync, seen_sync, up_sync, valid_sync, busy_sync, done_sync})
   );
 
   // bist_pass is steady whenever done reads high, so done qualifies it here.
@@ -110,9 +109,9 @@ module opc_ahb
   end
 
   // Data phase
-  // A request dropped by a reset or an abandoned access may still be answered,
-  // so the next one waits out the holdoff as well as the acknowledge.
-  assign channel_free = !req && !ack_sync && (holdoff == '0);
+  // The channel is free once the core's view of the last request and its
+  // acknowledge are both low.
+  assign channel_free = !req && !ack_sync && !seen_sync;
   assign answer_fabric = fabric_rst_n && (state == DECODE) && addr_in_map && size_word && addr_fabric;
   assign send = fabric_rst_n && (state == DECODE) && addr_in_map && size_word && !addr_fabric
                 && up_sync && channel_free;
@@ -149,9 +148,12 @@ module opc_ahb
     endcase
   end
 
-  // The state and the response flops take hresetn itself, so a transfer in the
-  // first cycle after reset is captured and then held until fabric_rst_n rises.
-  always_ff @(posedge hclk) begin
+  // The state and the response flops are cleared by hresetn asynchronously, so
+  // that a reset of one edge, asserted at any moment, leaves the slave idle with
+  // HREADYOUT high. The bus releases hresetn on an edge of hclk, and a transfer
+  // in the first cycle after that is captured and held until fabric_rst_n rises.
+  // These flops have no scan twin and stay off the chains.
+  always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
@@ -191,23 +193,26 @@ module opc_ahb
   end
 
   // Request to the core side
+  // A fabric reset or the core going down cuts the request in flight. It stays
+  // up until the core has seen it, since a shorter pulse could reach the core
+  // after the next request rose and be taken for it.
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
-      req <= 1'b0;
-    end else if (send) begin
-      req <= 1'b1;
-    end else if (state == WAIT_CORE && (ack_sync || !up_sync)) begin
-      req <= 1'b0;
+      req_cut <= 1'b1;
+    end else if (state == WAIT_CORE && !ack_sync && !up_sync) begin
+      req_cut <= 1'b1;
+    end else if (!req) begin
+      req_cut <= 1'b0;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
-      holdoff <= HOLDOFF;
-    end else if (state == WAIT_CORE && !ack_sync && !up_sync) begin
-      holdoff <= HOLDOFF;
-    end else if (holdoff != '0) begin
-      holdoff <= holdoff - 1'b1;
+    if (send) begin
+      req <= 1'b1;
+    end else if (req_cut && seen_sync) begin
+      req <= 1'b0;
+    end else if (state == WAIT_CORE && ack_sync) begin
+      req <= 1'b0;
     end
   end
 

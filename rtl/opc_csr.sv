@@ -5,6 +5,9 @@
 // next cycle, while a table commit or readback answers once the table control
 // has finished it. After a core reset we refuse, with ERROR, any request that was
 // already high, because it was sent before the reset and must not be performed.
+// A request that falls before its answer was cut on the fabric side, so its
+// table command is dropped unless it has reached the table, and it is never
+// answered. req_seen tells the fabric side that we have seen the fall.
 module opc_csr
   import opc_pkg::*;
 (
@@ -17,6 +20,7 @@ module opc_csr
   input  logic                  req_write,
   input  logic [31:0]           req_wdata,
   output logic                  ack,
+  output logic                  req_seen,
   output logic                  resp_err,
   output logic [31:0]           resp_rdata,
   output logic                  core_up,
@@ -28,6 +32,7 @@ module opc_csr
   output logic                  tbl_cmd_valid,
   output logic [1:0]            tbl_cmd,
   output logic [31:0]           tbl_cmd_data,
+  output logic                  tbl_cmd_drop,
   input  logic                  tbl_cmd_done,
   input  logic [31:0]           tbl_cmd_rdata,
   input  logic [10:0]           tbl_position,
@@ -130,6 +135,11 @@ module opc_csr
 
   // Handshake
   assign take = req_sync && !ack && !waiting;
+  assign tbl_cmd_drop = waiting && !req_sync;
+
+  always_ff @(posedge clk) begin
+    req_seen <= req_sync;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -154,7 +164,7 @@ module opc_csr
       if (take && armed && core_up && mapped && table_op) begin
         waiting <= 1'b1;
         tbl_cmd_valid <= 1'b1;
-      end else if (tbl_cmd_done) begin
+      end else if (tbl_cmd_done || !req_sync) begin
         waiting <= 1'b0;
       end
       if (take && armed && core_up && (req_index == REG_BIST_CTRL) && req_write) begin

@@ -93,6 +93,7 @@ module opc_ctrl
   logic        req_write;
   logic [31:0] req_wdata;
   logic        ack;
+  logic        req_seen;
   logic        resp_err;
   logic [31:0] resp_rdata;
   logic        core_up;
@@ -111,6 +112,7 @@ module opc_ctrl
   logic        tbl_cmd_valid;
   logic [1:0]  tbl_cmd;
   logic [31:0] tbl_cmd_data;
+  logic        tbl_cmd_drop;
   logic        tbl_cmd_done;
   logic [31:0] tbl_cmd_rdata;
   logic [10:0] tbl_position;
@@ -137,6 +139,7 @@ module opc_ctrl
     .req_write     (req_write),
     .req_wdata     (req_wdata),
     .core_ack      (ack),
+    .core_seen     (req_seen),
     .resp_err      (resp_err),
     .resp_rdata    (resp_rdata),
     .core_up       (core_up),
@@ -170,6 +173,7 @@ module opc_ctrl
     .req_write     (req_write),
     .req_wdata     (req_wdata),
     .ack           (ack),
+    .req_seen      (req_seen),
     .resp_err      (resp_err),
     .resp_rdata    (resp_rdata),
     .core_up       (core_up),
@@ -179,6 +183,7 @@ module opc_ctrl
     .tbl_cmd_valid (tbl_cmd_valid),
     .tbl_cmd       (tbl_cmd),
     .tbl_cmd_data  (tbl_cmd_data),
+    .tbl_cmd_drop  (tbl_cmd_drop),
     .tbl_cmd_done  (tbl_cmd_done),
     .tbl_cmd_rdata (tbl_cmd_rdata),
     .tbl_position  (tbl_position),
@@ -218,6 +223,7 @@ module opc_ctrl
     .cmd_valid    (tbl_cmd_valid),
     .cmd          (tbl_cmd),
     .cmd_data     (tbl_cmd_data),
+    .cmd_drop     (tbl_cmd_drop),
     .cmd_done     (tbl_cmd_done),
     .cmd_rdata    (tbl_cmd_rdata),
     .position     (tbl_position),

@@ -5,7 +5,8 @@
 // edges later. Both raise tbl_wait and go out only when the scheduler reports
 // that no special-function read can meet them. tbl_valid is set by the 256th
 // commit after a TBL_ADDR write and cleared by any other commit, by reset and by
-// a BIST start.
+// a BIST start. A command whose request was cut is dropped where it stands,
+// unless it goes out to the table in that cycle, and is not reported done.
 module opc_tbl_ctrl
   import opc_pkg::*;
 (
@@ -15,6 +16,7 @@ module opc_tbl_ctrl
   input  logic        cmd_valid,
   input  logic [1:0]  cmd,
   input  logic [31:0] cmd_data,
+  input  logic        cmd_drop,
   output logic        cmd_done,
   output logic [31:0] cmd_rdata,
   output logic [10:0] position,
@@ -78,7 +80,7 @@ module opc_tbl_ctrl
     quiet <= sfu_quiet;
   end
 
-  assign issue = (state == WAITING) && quiet;
+  assign issue = (state == WAITING) && quiet && !cmd_drop;
 
   // Access sequencing
   // A command that arrives during BIST is parked without tbl_wait, since
@@ -92,41 +94,46 @@ module opc_tbl_ctrl
     end else begin
       tbl_req <= 1'b0;
       cmd_done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (cmd_valid && (cmd == CMD_COMMIT || cmd == CMD_READ)) begin
-            state <= bist_active ? PARKED : ARMING;
-            tbl_wait <= !bist_active;
-          end else if (cmd_valid) begin
-            cmd_done <= 1'b1;
+      if (cmd_drop) begin
+        state <= IDLE;
+        tbl_wait <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (cmd_valid && (cmd == CMD_COMMIT || cmd == CMD_READ)) begin
+              state <= bist_active ? PARKED : ARMING;
+              tbl_wait <= !bist_active;
+            end else if (cmd_valid) begin
+              cmd_done <= 1'b1;
+            end
           end
-        end
-        PARKED: begin
-          if (!bist_active) begin
-            state <= ARMING;
-            tbl_wait <= 1'b1;
+          PARKED: begin
+            if (!bist_active) begin
+              state <= ARMING;
+              tbl_wait <= 1'b1;
+            end
           end
-        end
-        ARMING: begin
-          if (count == '0) begin
-            state <= WAITING;
+          ARMING: begin
+            if (count == '0) begin
+              state <= WAITING;
+            end
           end
-        end
-        WAITING: begin
-          if (quiet) begin
-            tbl_wait <= 1'b0;
-            tbl_req <= 1'b1;
-            state <= is_commit ? IDLE : RETURNING;
-            cmd_done <= is_commit;
+          WAITING: begin
+            if (quiet) begin
+              tbl_wait <= 1'b0;
+              tbl_req <= 1'b1;
+              state <= is_commit ? IDLE : RETURNING;
+              cmd_done <= is_commit;
+            end
           end
-        end
-        default: begin
-          if (count == '0) begin
-            state <= IDLE;
-            cmd_done <= 1'b1;
+          default: begin
+            if (count == '0) begin
+              state <= IDLE;
+              cmd_done <= 1'b1;
+            end
           end
-        end
-      endcase
+        endcase
+      end
     end
   end
 
