@@ -17,7 +17,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
 source constraints/opc_top_ports.sdc
 
 # Fabric reset in capture
-# test_mode makes hresetn itself the reset of the AHB-Lite request flops,
+# test_mode makes hresetn itself the reset of the AHB-Lite slave's flops,
 # whose synchronizer is off the chains, so in capture it is a test input
 # that the tester drives, and it takes the scan ports' budget of 40% of the
 # clock that times it rather than the bus's.

@@ -34,9 +34,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # Removal at the synchronizer is covered by its second stage.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is released synchronously to hclk, as AHB has it, and the
-# slave's address-phase flops take it as a synchronous clear, so it is
-# timed as a fabric_clk input with the AHB-Lite budget (see the ports).
+# hresetn may fall at any moment, and its fall clears the AHB-Lite slave's
+# state and response flops and the fabric reset synchronizer at once. The bus
+# releases it synchronously to hclk, as AHB has it, so the release is timed
+# as a fabric_clk input with the AHB-Lite budget (see the ports): recovery
+# and removal at those flops, and setup and hold where test_mode passes it
+# on as the fabric reset.
 
 # Port groups
 set issue_inputs [get_ports {iss_valid iss_mask* iss_kind* iss_func* iss_src* iss_dst* iss_tag*}]

@@ -15,13 +15,47 @@ from = ["trst_n"]
 to = ["u_ctrl.u_tap_rst_sync.stage"]
 reason = "TAP reset, asserted at once and released after two tck edges by opc_rst_sync, whose output clears the TAP controller, its instruction, start request and tdo asynchronously"
 
+# hresetn falls at any moment and is released by the bus on an hclk edge.
+# The constraints time the release as an hclk input, so only the fall
+# crosses: into the fabric reset synchronizer, and into the slave's state
+# and response flops, which it clears asynchronously.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ctrl.u_fabric_rst_sync.stage"]
+reason = "fabric reset, asserted at once and released after two hclk edges by opc_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ctrl.u_ahb.state", "u_ctrl.u_ahb.ahb_hreadyout", "u_ctrl.u_ahb.ahb_hresp"]
+reason = "asynchronous clear of the slave's state and response flops, so that a reset of one edge, falling at any moment, leaves the slave idle with HREADYOUT high. The release comes on an hclk edge, as AHB has it, and is timed as an hclk input (recovery and removal)"
+
+# In scan test the fabric reset bypasses its synchronizer, whose flops are not
+# on a chain, and reaches the slave's flops straight from the pin. The tester
+# drives hresetn like any other input and holds it steady through shift and
+# capture.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["hresetn"]
+to = ["u_ctrl.u_ahb.state", "u_ctrl.u_ahb.ahb_hreadyout", "u_ctrl.u_ahb.ahb_hresp", "u_ctrl.u_ahb.req", "u_ctrl.u_ahb.req_cut", "u_ctrl.u_ahb.req_index", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata", "u_ctrl.u_ahb.ahb_hrdata", "u_ctrl.u_ahb.ahb_error"]
+reason = "test_mode selects hresetn itself as the fabric reset, and the tester holds it steady through shift and capture"
+
 # Two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.u_ahb.req"]
 to = ["u_ctrl.u_csr.u_sync.stage"]
 stages = 2
-reason = "AHB-Lite request level into the core, held until the core's acknowledge has come back"
+reason = "AHB-Lite request level into the core, held until the core's acknowledge has come back, or, when a reset or the core going down cuts it, until the core's echo shows that it was seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_csr.req_seen"]
+to = ["u_ctrl.u_ahb.u_sync.stage"]
+stages = 2
+reason = "the core's echo of the request level, which tells the slave that the core has seen a cut request and then its fall"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +96,7 @@ reason = "BIST busy level for STATUS and BIST_STATUS"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_ahb.req_index", "u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata"]
-reason = "request word, loaded with the request level and held until the acknowledge falls. The core samples it only while the synchronized request is high and not yet answered"
+reason = "request word, loaded with the request level and held until the acknowledge and the echo have fallen. The core samples it only while the synchronized request is high and not yet answered"
 
 [[crossing]]
 scheme = "qualified"

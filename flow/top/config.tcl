@@ -66,6 +66,7 @@ set cut_pitch_m8_m9 0.114
 set scan_chains 8
 set scan_excluded_clocks {tck}
 set scan_excluded_names {*rst_sync*}
+set scan_excluded_masters {DFFASRHQN*}
 set scan_balance_pct 2
 
 # Placement. The long-axis stages and the core reset synchronizer are held

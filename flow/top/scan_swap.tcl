@@ -15,8 +15,10 @@ if {$scan_enable eq "NULL"} {
   error "scan swap: no scan_en net"
 }
 
-# The TAP (clocked by tck) and the reset synchronizers stay out of the
-# chains. Their flops are listed, since the shift simulation skips them.
+# The TAP (clocked by tck), the reset synchronizers and the AHB-Lite slave's
+# asynchronously cleared state and response flops, which have no scan twin,
+# stay out of the chains. Their flops are listed, since the shift simulation
+# skips them.
 set excluded [open $out/scan_excluded.tsv w]
 puts $excluded "name\tmaster\tclock"
 set swapped 0
@@ -28,7 +30,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set clock [clock_port [$inst findITerm CLK]]
-  if {$clock in $scan_excluded_clocks || [string match $scan_excluded_names $name]} {
+  if {$clock in $scan_excluded_clocks || [string match $scan_excluded_names $name]
+      || [string match $scan_excluded_masters $master]} {
     puts $excluded "$name\t$master\t$clock"
     continue
   }
