@@ -55,7 +55,6 @@ FORCE:
 
 include tools/tools.mk
 include tools/eq.mk
-include tools/eq_eco.mk
 
 export PYTHON KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS KIT_RC DONT_USE THREADS
 
@@ -63,8 +62,6 @@ include flow/slice.mk
 include flow/top.mk
 include flow/picture.mk
 include flow/handoff.mk
-include flow/eco.mk
-include tests/eco_bench.mk
 include check.mk
 include tests/checks.mk
 include doc/tools/doc.mk
@@ -74,29 +71,16 @@ all: slice top
 clean:
 	rm -rf $(BUILD)/opc_slice $(BUILD)/opc_top
 
-# Bump feed points in revision 2's sign-off configuration, from the M9
-# straps of its routed top
-.PHONY: eco-bumps
-eco-bumps: $(BUILD)/eco/opc_top/6_final.def flow/top_bumps.py
-	$(PYTHON) flow/top_bumps.py --def $< --config signoff/eco/opc_top.toml
-
-# Sign-off: both levels built to GDS and revision 2's ECO made on the top,
-# a whole sign-off run of the slice, then of the base top and the revision
-# side by side at half the threads each, and the project's own checks on
-# both tops. Every part runs, and the target fails on any FAIL (an open
-# item listed in signoff/pending is not one). The runs take the lock file,
-# because a whole run needs most of the machine and only one stage of them
-# may go at a time.
+# Sign-off: both levels built to GDS, a whole sign-off run of the slice and
+# then of the top, and the project's own checks. Every part runs, and the
+# target fails on any FAIL (an open item listed in signoff/pending is not
+# one). The runs take the lock file, because a whole run needs most of the
+# machine and only one stage of them may go at a time.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_HALF := $(shell echo $$(( ($(SIGNOFF_THREADS) + 1) / 2 )))
 SIGNOFF_LOCK ?= /tmp/opc-signoff.lock
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff
-
-# Both runs of the top would write runs/signoff.csv with --record. The base
-# top is release 1.3's, byte for byte (base-identity checks it), and its
-# figures stand recorded, so only the revision's run records.
-SIGNOFF_BASE_OPTIONS := $(filter-out --record,$(SIGNOFF_OPTIONS))
+SIGNOFF_LEVELS := opc_slice opc_top
 
 # $(call signoff_run,CONFIG,LOG,THREADS,OPTIONS): the run's exit status goes into LOG.status
 signoff_run = { signoff run $(1) -j $(3) $(4) > $(2) 2>&1; echo $$? > $(2).status; }
@@ -107,33 +91,24 @@ signoff_run = { signoff run $(1) -j $(3) $(4) > $(2) 2>&1; echo $$? > $(2).statu
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) slice
 	$(MAKE) --no-print-directory THREADS=$(THREADS) top
-	$(MAKE) --no-print-directory THREADS=$(THREADS) eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log.status
-	@echo "sign-off of opc_slice, log in $(SIGNOFF_LOGS)/opc_slice.log"
-	@$(MAKE) --no-print-directory base-identity > $(SIGNOFF_LOGS)/base_identity.log 2>&1; \
-		echo $$? > $(SIGNOFF_LOGS)/base_identity.log.status
-	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_slice.toml,$(SIGNOFF_LOGS)/opc_slice.log,$(SIGNOFF_THREADS),$(SIGNOFF_OPTIONS))'
-	@echo "sign-off of opc_top and opc_top-eco, logs in $(SIGNOFF_LOGS)"
-	@flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/opc_top.toml,$(SIGNOFF_LOGS)/opc_top.log,$(SIGNOFF_HALF),$(SIGNOFF_BASE_OPTIONS)) & \
-		$(call signoff_run,signoff/eco/opc_top.toml,$(SIGNOFF_LOGS)/opc_top-eco.log,$(SIGNOFF_HALF),$(SIGNOFF_OPTIONS)) & wait'
-	@echo "own checks of both levels and of revision 2, logs in $(CHECKS)/logs and $(ECO_CHECKS)/logs"
+	@for level in $(SIGNOFF_LEVELS); do \
+		echo "sign-off of $$level, log in $(SIGNOFF_LOGS)/$$level.log"; \
+		flock $(SIGNOFF_LOCK) bash -c '$(call signoff_run,signoff/'$$level'.toml,$(SIGNOFF_LOGS)/'$$level'.log,$(SIGNOFF_THREADS),$(SIGNOFF_OPTIONS))'; \
+	done
+	@echo "own checks, logs in $(CHECKS)/logs"
 	@CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
 		--seconds $(OWN_CHECK_SECONDS) --logs $(CHECKS)/logs $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
 		echo $$? > $(SIGNOFF_LOGS)/own_checks.log.status
-	@CHECK_THREADS=$(SIGNOFF_THREADS) $(PYTHON) tests/checks/own_check.py --make "$(MAKE_COMMAND)" \
-		--seconds $(OWN_CHECK_SECONDS) --logs $(ECO_CHECKS)/logs $(OWN_CHECKS_ECO) > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; \
-		echo $$? > $(SIGNOFF_LOGS)/own_checks_eco.log.status
 	@failed=0; \
 	echo "== verdicts"; \
-	for level in opc_slice opc_top opc_top-eco; do \
+	for level in $(SIGNOFF_LEVELS); do \
 		status=$$(cat $(SIGNOFF_LOGS)/$$level.log.status 2>/dev/null || echo none); \
 		echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null || echo 'no log') (exit $$status)"; \
 		[ "$$status" = 0 ] || failed=1; \
 	done; \
-	for checks in base_identity own_checks own_checks_eco; do \
-		status=$$(cat $(SIGNOFF_LOGS)/$$checks.log.status 2>/dev/null || echo none); \
-		echo "$$checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$$checks.log 2>/dev/null || echo 'no log') (exit $$status)"; \
-		[ "$$status" = 0 ] || [ "$$status" = 3 ] || failed=1; \
-	done; \
+	status=$$(cat $(SIGNOFF_LOGS)/own_checks.log.status 2>/dev/null || echo none); \
+	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own_checks.log 2>/dev/null || echo 'no log') (exit $$status)"; \
+	[ "$$status" = 0 ] || [ "$$status" = 3 ] || failed=1; \
 	test $$failed -eq 0

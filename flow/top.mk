@@ -255,3 +255,13 @@ top-check-bad: $(TOP)/place.def
 	grep -q 'opd_a\[0\] is on the west side' $(TOP)/check_bad.log
 	grep -q 'changes clock at core_ready' $(TOP)/check_bad.log
 	@echo "top check refuses the bad floorplan"
+
+# Long-axis test paths and the grant path at SS, on the routed top
+.PHONY: long-axis
+long-axis: $(TOP)/long_axis.log
+	grep -h '^ANPATH\|^ANCLK top' $^
+
+$(TOP)/long_axis.log: $(TOP)/6_final.odb $(TOP)/opc_top_ss.spef flow/long_axis.tcl $(TOP_READ)
+	AN_CORNER=ss AN_DB=$(TOP)/6_final.odb AN_SPEF=$(TOP)/opc_top_ss.spef $(call layout,flow/long_axis.tcl,$@.tmp)
+	grep -q '^ANPATH all slack' $@.tmp || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@

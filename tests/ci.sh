@@ -129,19 +129,14 @@ PYTHON=${PYTHON:-python3}
 
 step lock signoff lock
 
-# Revision 2's sources: the patched copies that its checks read
-step eco-src make eco-src
-
 # The function checks and the two-lane bench read the RTL and the testbench
 # only, so they run beside the flow.
-expect top-function slice-function eco-function
+expect top-function slice-function
 (
   beside step top-function signoff run signoff/opc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" \
     -j "$side_threads" --out build/signoff/ci_opc_top
   beside step slice-function signoff run signoff/opc_slice.toml --only lock,design,bench -j "$side_threads" \
     --out build/signoff/ci_opc_slice
-  beside step eco-function signoff run signoff/eco/opc_top.toml --only lock,design,bench -j "$side_threads" \
-    --out build/signoff/ci_opc_top-eco
 ) &
 expect lanes2-bench
 beside step lanes2-bench make bench-lanes2 &
@@ -198,10 +193,6 @@ step legal-bad make legal-bad
 step routed make routed
 step routed-bad make routed-bad
 step equivalence make THREADS="$check_threads" eq
-step eco-equivalence make THREADS="$check_threads" eco-eq
-step eco-spares-eco-bad make eco-spares-eco-bad
-step eco-bench-base make eco-bench-base
-step base-identity-bad make base-identity-bad
 
 # The other own checks, then the bad cases, in the lists' order
 rest=()
