@@ -33,18 +33,26 @@ Register names are those of the final netlist, below ``u_ctrl``.
      - ``u_csr.u_sync``
      - hclk to clk
      - synchronizer, 2 stages
-     - Request level, held until the acknowledge comes back
+     - Request level, held until the acknowledge comes back. A request cut
+       by a fabric reset is held until the echo shows that the core saw it.
    * - ``u_csr.ack``
      - ``u_ahb.u_sync``
      - clk to hclk
      - synchronizer, 2 stages
      - Acknowledge level, held until the request falls
+   * - ``u_csr.req_seen``
+     - ``u_ahb.u_sync``
+     - clk to hclk
+     - synchronizer, 2 stages
+     - The core's echo of the request level. The slave sends no request
+       until both the echo and the acknowledge are low.
    * - ``u_ahb.req_index``, ``req_write``, ``req_wdata``
      - ``u_csr`` decode, answer and table command registers
      - hclk to clk
      - qualified
-     - Loaded with the request and held until the acknowledge falls. Sampled
-       only while the synchronized request is high and unanswered.
+     - Loaded with the request and held until the acknowledge and the echo
+       have fallen. Sampled only while the synchronized request is high and
+       unanswered.
    * - ``u_csr.resp_err``, ``resp_rdata``
      - ``u_ahb.state``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - clk to hclk
@@ -111,27 +119,38 @@ Resets
      - reset
      - Asserted at once and released two ``tck`` edges later. Its output
        clears the TAP asynchronously.
+   * - ``hresetn``
+     - ``u_ctrl.u_fabric_rst_sync.stage``
+     - reset
+     - Asserted at once and released two ``hclk`` edges later
+   * - ``hresetn``
+     - ``u_ahb.state``, ``ahb_hreadyout``, ``ahb_hresp``
+     - other
+     - Cleared at once by the fall, so that a reset of one edge, at any
+       moment, leaves the slave idle with ``ahb_hreadyout`` high. The
+       release comes on an ``hclk`` edge and is timed.
 
 The constraints time ``trst_n`` against ``tck`` with the other JTAG inputs,
 so its entry names it to have it searched as an asynchronous input.
 
-``hresetn`` has no entry. AHB releases it synchronously to ``hclk``, and the
-slave's address-phase flops take it as a synchronous clear, so the
-constraints time it as a ``fabric_clk`` input with the AHB-Lite budget of
-1.0 ns, like the bus's other inputs. Its paths to the slave's flops and to
-the clear of the fabric reset synchronizer are then timed paths inside one
-clock, not crossings.
+AHB releases ``hresetn`` synchronously to ``hclk``, so the constraints time
+it as a ``fabric_clk`` input with the AHB-Lite budget of 1.0 ns, like the
+bus's other inputs, which times its release at every flop that it clears
+(recovery and removal). Its fall can come at any moment, so its entries
+name it to have it searched as an asynchronous input. The slave's state
+and response flops have no scan twin and stay off the chains.
 
 Scan capture
 ============
 
 In capture ``test_mode`` selects ``hresetn`` itself as the fabric reset,
 because the synchronizer flops are not on a chain. The pin then reaches the
-request flops, the holdoff counter, the request word and ``ahb_hrdata``
-directly, 73 crossings in all. They have an entry of their own for the
-capture mode, with scheme other, since the tester drives ``hresetn`` like
-any other input and holds it steady through the capture pulses. Shift is
-not searched, because it only moves the chains.
+slave's flops directly (the state and response flops, the request and its
+cut flag, the request word, ``ahb_hrdata`` and the ERROR record), 82
+crossings in all. They have an entry of their own for the test modes, with
+scheme other, since the tester drives ``hresetn`` like any other input and
+holds it steady through shift and the capture pulses. Shift is not
+searched, because it only moves the chains.
 
 The BIST busy level
 ===================
