@@ -3,7 +3,7 @@
 
 TOP := $(BUILD)/opc_top
 TOP_CONFIG := flow/top/config.tcl
-TOP_READ := flow/top/read_cells.tcl
+TOP_READ := flow/top/read_cells.tcl flow/top/long_axis_margin.tcl
 
 TOP_RTL ?= rtl/opc_pkg.sv $(filter-out rtl/opc_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/opc_top_func.sdc

@@ -137,6 +137,9 @@ set hold_margin 8
 # they are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set routed_setup_margin 5
+
+# Setup slack that the long-axis test paths keep in every repair, in ps
+set long_axis_margin 50
 set routed_hold_margin 5
 set routed_area_per_period 20
 

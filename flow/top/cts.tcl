@@ -1,12 +1,14 @@
 # Top clock tree, then setup and hold repair behind it at the slow and fast corners
 
 source $::env(TOP_CONFIG)
+source flow/top/long_axis_margin.tcl
 source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
 source flow/top/corners.tcl
 read_db $out/5_spares.odb
 read_sdc $::env(TOP_SDC)
+hold_long_axis_margin $long_axis_margin
 source $::env(KIT_RC)
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -128,6 +130,7 @@ detailed_placement
 # read again over the trimmed tree, as later stages read them.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+hold_long_axis_margin $long_axis_margin
 
 estimate_parasitics -placement
 set repair_checks {-setup -hold}

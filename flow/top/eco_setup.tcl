@@ -2,6 +2,7 @@
 # extracted wires, with hold left to the fast corner's step before it
 
 source $::env(TOP_CONFIG)
+source flow/top/long_axis_margin.tcl
 source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
@@ -12,6 +13,7 @@ read_db $out/5_4_eco_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+hold_long_axis_margin $long_axis_margin
 source $::env(KIT_RC)
 
 # Hold repair also gives existing buffers the kit's delay cells, keeping

@@ -1,6 +1,7 @@
 # Top global route, with repair on its wires, judged for overflow and timing before detailed routing
 
 source $::env(TOP_CONFIG)
+source flow/top/long_axis_margin.tcl
 source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
@@ -9,6 +10,7 @@ read_db $out/5_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+hold_long_axis_margin $long_axis_margin
 source $::env(KIT_RC)
 
 set_dont_use $::env(TOP_DONT_USE)

@@ -1,6 +1,7 @@
 # Top placement: port buffers, global placement, scan stitching, repair, legalization
 
 source $::env(TOP_CONFIG)
+source flow/top/long_axis_margin.tcl
 source flow/top/clock_port.tcl
 set out $::env(TOP_OUT)
 
@@ -9,6 +10,7 @@ read_top_lefs
 read_top_libs ss
 read_db $out/4_scan.odb
 read_sdc $::env(TOP_SDC)
+hold_long_axis_margin $long_axis_margin
 source $::env(KIT_RC)
 
 set_dont_use $::env(TOP_DONT_USE)

@@ -3,6 +3,7 @@
 # judged surplus
 
 source $::env(TOP_CONFIG)
+source flow/top/long_axis_margin.tcl
 source $::env(ROUTER_STEPS)
 set out $::env(TOP_OUT)
 
@@ -17,6 +18,7 @@ read_db $out/$::env(REPAIR_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+hold_long_axis_margin $long_axis_margin
 source $::env(KIT_RC)
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
