@@ -7,7 +7,8 @@
 // already high, because it was sent before the reset and must not be performed.
 // A request that falls before its answer was cut on the fabric side, so its
 // table command is dropped unless it has reached the table, and it is never
-// answered. req_seen tells the fabric side that we have seen the fall.
+// answered. req_seen tells the fabric side that we have seen the request and
+// then its fall.
 module opc_csr
   import opc_pkg::*;
 (
@@ -137,8 +138,11 @@ module opc_csr
   assign take = req_sync && !ack && !waiting;
   assign tbl_cmd_drop = waiting && !req_sync;
 
+  // While the core is in reset nothing taken survives and a request still up
+  // at its end is refused, so the echo stands high then. That also gives the
+  // slave's request a known value after the resets, though it has no reset.
   always_ff @(posedge clk) begin
-    req_seen <= req_sync;
+    req_seen <= !core_rst_n || req_sync;
   end
 
   always_ff @(posedge clk) begin
