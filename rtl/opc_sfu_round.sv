@@ -24,18 +24,14 @@ module opc_sfu_round
   localparam logic [1:0] KIND_ZERO = 2'd1;
   localparam logic [1:0] KIND_INF = 2'd2;
 
-  // LOG2 integer part and magnitude
-  logic signed [36:0] log_total;
-  logic               log_negative;
-  logic [35:0]        log_magnitude;
-  logic               value_negative;
-  logic [35:0]        value_magnitude;
+  // LOG2 integer part, then the magnitude
+  logic signed [36:0] total;
+  logic               total_negative;
+  logic [35:0]        total_magnitude;
 
-  assign log_total = (37'(signed'(in_scale)) <<< 28) + 37'(in_value);
-  assign log_negative = log_total[36];
-  assign log_magnitude = 36'(log_negative ? -log_total : log_total);
-  assign value_negative = in_value[30];
-  assign value_magnitude = 36'(value_negative ? -37'(in_value) : 37'(in_value));
+  assign total = (in_log ? (37'(signed'(in_scale)) <<< 28) : 37'sd0) + 37'(in_value);
+  assign total_negative = total[36];
+  assign total_magnitude = 36'(total_negative ? -total : total);
 
   // Value and exponent base, 134 places bit 28 at the unbiased exponent zero
   logic        valid_7;
@@ -46,9 +42,9 @@ module opc_sfu_round
   logic [1:0]  kind_7;
 
   always_ff @(posedge clk) begin
-    magnitude_7 <= in_log ? log_magnitude : value_magnitude;
+    magnitude_7 <= total_magnitude;
     base_7 <= 10'd134 + (in_log ? 10'd0 : {{2{in_scale[7]}}, in_scale});
-    sign_7 <= (in_log && !in_special) ? log_negative : in_sign;
+    sign_7 <= (in_log && !in_special) ? total_negative : in_sign;
     special_7 <= in_special;
     kind_7 <= in_kind;
   end
