@@ -77,10 +77,11 @@ output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The slice's standard cells: its function's 4,400 um2 (against release
-# 1.1's 4,551, whose surplus hold buffers the run record of release 1.2
-# accounts for) and the ECO spares' built 61.2 um2, rounded up to 70. The
-# own check eco-spares holds the function's part to 4,400 um2.
+# The slice's standard cells: its function's 4,400 um2 at release 1.3
+# (against release 1.1's 4,551, whose surplus hold buffers the run record of
+# release 1.2 accounts for) and the ECO spares' built 61.2 um2, rounded up to
+# 70. The own check eco-spares holds the function's part to 4,410 um2, which
+# allows for the special-function unit's wider normalization.
 [[goal]]
 figure = "cell_area_um2"
 max = 4470

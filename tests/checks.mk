@@ -519,8 +519,12 @@ eco_spares = $(PYTHON) tests/checks/eco_spares.py --level $(1) --def $(2).def --
 
 eco-spares: eco-spares-opc_slice eco-spares-opc_top
 
+# The slice's function cap is release 1.3's 4,400 um2 and 10 for the
+# special-function unit's signed, wider normalization, which took 3.1 um2 in
+# synthesis and 15.5 um2 once routed, where the tree stage's setup repair
+# restructured more gates than at release 1.3.
 eco-spares-opc_slice:
-	@$(call eco_spares,opc_slice,$(BUILD)/opc_slice/6_final,2,20,4400)
+	@$(call eco_spares,opc_slice,$(BUILD)/opc_slice/6_final,2,20,4410)
 
 eco-spares-opc_top:
 	@$(call eco_spares,opc_top,$(BUILD)/opc_top/6_final,2,50,5000)
