@@ -64,6 +64,7 @@ include flow/picture.mk
 include flow/handoff.mk
 include check.mk
 include tests/checks.mk
+include tests/reset_edge.mk
 include doc/tools/doc.mk
 
 all: slice top

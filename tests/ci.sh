@@ -193,6 +193,8 @@ step legal-bad make legal-bad
 step routed make routed
 step routed-bad make routed-bad
 step equivalence make THREADS="$check_threads" eq
+step reset-edge make reset-edge
+step reset-edge-bad make reset-edge-bad
 
 # The other own checks, then the bad cases, in the lists' order
 rest=()
