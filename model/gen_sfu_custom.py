@@ -24,8 +24,9 @@ C2_MIN = -(1 << (sfu.C2_BITS - 1))
 ONE_AND_HALF = 3 << (sfu.C0_FRAC - 1)
 Y_TWO = 2 << sfu.Y_FRAC
 
-# Entry, word, and the side of [0, 2) that y leaves it by. The two EXP2 words
-# and entry 128 (C0 = 1.5) are the cases that found the faults.
+# Entry, word, and the side of [0, 2) that y leaves it by, or "top" for LOG2 at
+# exponent 127 with y of 1 or more. The two EXP2 words and entry 128 (C0 = 1.5)
+# are the cases that found the faults.
 CUSTOM = [
     (5, sfu.pack_entry(C0_MAX, C1_MAX, C2_MAX), "above"),
     (40, sfu.pack_entry(0, C1_MIN, C2_MIN), "below"),
@@ -40,7 +41,7 @@ CUSTOM = [
     (245, sfu.pack_entry(0, C1_MIN // 2, C2_MIN), "below"),
 ]
 
-# Results that the model must give, as the fault report states them
+# Results that the model must give in those cases
 KNOWN = [
     (sfu.EXP2, 0x414FF414, 0x4601E5D1),
     (sfu.EXP2, 0x3E9ACBEF, 0x3D0A20AA),
