@@ -198,9 +198,9 @@ What was not checked
 ====================
 
 The bench did not run on a netlist, in the sign-off command, for coverage or
-for mutants. The Makefile does not yet include ``tests/reset_edge.mk``, so
-its targets were run with the Makefile and that file given together and the
-build folder set outside the tree. BIST leaves the tables undefined, so
+for mutants. ``make reset-edge`` and ``make reset-edge-bad`` were run at
+0047fc9 with the build folder set outside the tree, and both passed. BIST
+leaves the tables undefined, so
 after a cut commit the bench checks only that entries 10 and 77 do not hold
 the cut commit's word. The cut points of the slow-clock readbacks come from
 one uncut readback, and 4 of the 48 fell after the readback had ended. The
