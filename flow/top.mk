@@ -244,11 +244,14 @@ top-check opc_top-check: $(TOP)/place.def
 
 # The check must refuse the placed top with a slice turned over, an operand
 # pin moved to the west edge and a flop moved to the fabric clock in mid-chain.
+# Synthesis names the core_ready flop by its kind, so the name is read first.
 top-check-bad: $(TOP)/place.def
+	flop=$$(grep -o 'core_ready\$$_[A-Z0-9_]*' $< | head -n 1); test -n "$$flop"; \
+	pattern=$$(printf '%s' "$$flop" | sed 's/\$$/\\$$/'); \
 	sed -e 's/^\(    - u_slice_3 opc_slice .*\) N ;/\1 FN ;/' \
 	    -e '/^    - opd_a\[0\] /,/FIXED/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 96 \1 )/' \
-	    -e 's/ ( core_ready\$$_DFF_P_ CLK )//' \
-	    -e 's/^\(    - hclk ( PIN hclk )\)/\1 ( core_ready$$_DFF_P_ CLK )/' $< > $(TOP)/check_bad.def
+	    -e "s/ ( $$pattern CLK )//" \
+	    -e "s/^\(    - hclk ( PIN hclk )\)/\1 ( $$pattern CLK )/" $< > $(TOP)/check_bad.def
 	! $(PYTHON) flow/top_check.py --config $(TOP_CONFIG) --def $(TOP)/check_bad.def \
 		--slice-lef $(TOP_SLICE_LEF) > $(TOP)/check_bad.log
 	grep -q 'u_slice_3 is FN' $(TOP)/check_bad.log
