@@ -16,6 +16,17 @@ read_top_lefs
 read_top_libs ff
 read_db $out/$::env(REPAIR_FROM).odb
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so the wires are
+# extracted first, as sign-off has them. Read before the wires, the
+# constraints took a register 14.5 ps past the mean, and the inputs' hold
+# read that much better here than in sign-off.
+set parasitics $out/$::env(REPAIR_TO)_reference.spef
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+write_spef $parasitics
+read_spef $parasitics
+file delete $parasitics
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 hold_long_axis_margin $long_axis_margin
