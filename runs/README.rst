@@ -406,3 +406,69 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - 30 minutes by its own count (the revision's bench beside the flow)
      - `Revision 2 as a metal-only ECO, and release 1.4 <r14_eco.rst>`_
+   * - R15 first layout (work build, not released)
+     - db9bf96
+     - both
+     - GDS and views; own routed timing and long-axis report
+     - +9.2 (slice, own), +5.7 (top, own)
+     - 0
+     - +3.7 (slice), +5.2 (top)
+     -
+     - 0
+     - long-axis tree out +47.0 ps against 50; xprop hung (the request unknown); slice function cells 4,408.95 um2 against 4,400
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R15 bench
+     - dbd149f
+     - opc_top
+     - testbench on the corrected RTL and on the RTL before the repairs
+     -
+     -
+     -
+     -
+     -
+     - every new test fails before its repair and passes after
+     - `Testbench tests for the three corrections <r15_bench.rst>`_
+   * - R15
+     - 0047fc9
+     - opc_slice
+     - GDS, whole sign-off PASS
+     - +30.3 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 61.31% utilization, 4,456.0 um2 cells (53.6 of them spares)
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R15 first release run
+     - 0047fc9
+     - opc_top
+     - make signoff of a clean clone: slice SIGNOFF PASS (the row above), top FAIL on slack
+     - +28.5 (sign-off)
+     - 0
+     - -0.3 (FF, eight input endpoints)
+     -
+     - 0
+     - the routed hold repair read the constraints before the wires, which b4ce08f mends
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R15
+     - b4ce08f
+     - opc_top
+     - GDS, whole sign-off PASS; own checks 18 passed, 1 open
+     - +19.9 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 146,169 um2 die, 4,521.2 um2 cells (50.3 of them spares)
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R15 CI trial
+     - 5379177
+     - both
+     - .ci/run on a clean clone, empty HOME, 4 + 3 threads beside the release run: 48 passed, 1 failed (floorplan-bad, mended in 9e88ab7)
+     -
+     -
+     -
+     -
+     -
+     - 44 minutes; not run again after b4ce08f
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
