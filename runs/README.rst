@@ -470,5 +470,16 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      -
      -
-     - 44 minutes; not run again after b4ce08f
+     - 44 minutes
+     - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R15 CI trial, release
+     - 9a9008a
+     - both
+     - .ci/run on a clean clone, empty HOME, 8 + 6 threads: 48 passed, 0 failed, 1 open (port-hold-buffers)
+     -
+     -
+     -
+     -
+     -
+     - 31 minutes
      - `Release 1.4, one layout of both levels <r15_layout.rst>`_

@@ -272,6 +272,6 @@ What was not checked
   4 ps short of 50, where the routed top has +93.6 ps. The placement's
   setup repair stopped there, and why was not looked into.
 - ``.ci/run`` ran on a clean clone of 5379177 beside the release run (48
-  passed, 1 failed: the floorplan check's bad case, mended in 9e88ab7 and
-  passing on the work build). It was not run again on a clean clone after
-  b4ce08f; ``make legal routed`` and ``make eq`` pass on the release layout.
+  passed, 1 failed: the floorplan check's bad case, mended in 9e88ab7), and
+  again on a clean clone of 9a9008a with nothing beside it at 8 + 6
+  threads: 48 passed, 0 failed, 1 open (``port-hold-buffers``), 31 minutes.

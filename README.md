@@ -15,7 +15,7 @@ with scan, memory BIST of all 72 macros, a TAP and an AHB-Lite slave.
 
 The routed top of release 1.4, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png).
 
-**Status: signed off. Release 1.4 is commit b4ce08f. In a clean clone, `make signoff` of 0047fc9 gave SIGNOFF PASS for the slice and missed the top's hold by 0.34 ps; b4ce08f mends the top's routed hold repair, changes nothing the slice reads, and the same clone's run of the top's whole sign-off and the own checks at b4ce08f gave SIGNOFF PASS, with 18 of the 19 own checks passing and one open (two of the top's 3,939 input hold buffers could go with their margin kept, listed in `signoff/pending`).** Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release run of 1.4 (run R15, its record in `runs/r15_layout.rst`): the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` holds that one own check's row. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after b4ce08f change only the run records, documents and pictures, which no build stage or check reads. The last CI trial on a clean clone, and what changed after it, are under Continuous integration below.
+**Status: signed off. Release 1.4 is commit b4ce08f. In a clean clone, `make signoff` of 0047fc9 gave SIGNOFF PASS for the slice and missed the top's hold by 0.34 ps; b4ce08f mends the top's routed hold repair, changes nothing the slice reads, and the same clone's run of the top's whole sign-off and the own checks at b4ce08f gave SIGNOFF PASS, with 18 of the 19 own checks passing and one open (two of the top's 3,939 input hold buffers could go with their margin kept, listed in `signoff/pending`).** Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release run of 1.4 (run R15, its record in `runs/r15_layout.rst`): the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` holds that one own check's row. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after b4ce08f change only the run records, documents and pictures, which no build stage or check reads. CI passes on a clean clone with the one open own check (see Continuous integration below).
 
 ## Release 1.4
 
@@ -228,16 +228,14 @@ to use them.
 
 The CI sequence runs the function checks and the two-lane testbench beside
 the flow, and after the flow the early checks of both levels, two lanes of
-netlist checks and the other steps side by side. A trial of `.ci/run` on a clean clone of commit 5379177 (release 1.4's
-build inputs but for the two commits below) with an empty build folder and
-an empty HOME, at 4 + 3 threads beside the release run, gave 48 steps
-passed and 1 failed in 44 minutes: the top floorplan check's bad case
-edited the clock of a flop by release 1.3's name (`core_ready$_DFF_P_`),
-which the new netlist names `core_ready$_SDFF_PP0_`. Commit 9e88ab7 reads
-the name from the DEF, and the bad case passes on the work build (byte-equal to the release build). Commit
-b4ce08f then changed the top's routed hold repair; `make legal routed`
-and `make eq` pass on the release layout, but `.ci/run` was not run again
-on a clean clone before this page was written.
+netlist checks and the other steps side by side. `.ci/run` on a clean clone of commit 9a9008a (release 1.4's build inputs
+with this page's first version) with an empty build folder and an empty
+HOME, at the default 8 + 6 threads and nothing beside it: 48 steps passed,
+0 failed, 1 open (`port-hold-buffers`, the row in `signoff/pending`), in
+31 minutes. An earlier trial of 5379177 had failed the top floorplan
+check's bad case, which edited a flop by release 1.3's name; 9e88ab7 reads
+the name from the DEF. The commits after 9a9008a change only this page and
+the run records.
 
 ## Where things are
 
