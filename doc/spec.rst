@@ -44,9 +44,11 @@ parameter because a hardened block is instantiated without overrides. At
 ``LANES = 4`` the SIMD is 32 lanes wide and a warp instruction covers all
 eight slices in one beat. At ``LANES = 2`` the warp, the lane masks and the
 writeback and operand ports narrow to 16 lanes, the register file keeps its
-512 registers in half the macros, and the pipeline and instruction rates stay
-as they are. The lane rates then halve and the total comes near 230,000
-cells. The first synthesis at ``LANES = 4`` gave 22,642 cells a slice and
+512 registers in half the macros, and the operand pipeline and the FP32 and
+FP64 instruction rates stay as they are, so their lane rates halve. The
+special-function unit takes one instruction every ``LANES`` cycles and
+``SFU_LAT = 8 + LANES`` edges, so its lane rate stays and its latency
+shortens by two cycles. The total comes near 230,000 cells. The first synthesis at ``LANES = 4`` gave 22,642 cells a slice and
 9,857 for the top's own logic, 190,993 in all, well under the estimates.
 ``LANES = 2`` would take the total near 110,000, further from 345,000, so
 ``LANES`` stays at 4.
