@@ -8,9 +8,16 @@ foreach lib $::env(HOLD_LIBS) {
 }
 read_def $::env(HOLD_DEF)
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so the wires come first,
+# as in sign-off and in the flow's routed hold repair. Read before the
+# wires on release 1.4's top, the constraints took a later register, and
+# the hold through iss_src0[0]'s buffer read 4.1 ps better at FF and
+# 16.3 ps better at SS than with the wires first.
+read_spef $::env(HOLD_SPEF)
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(HOLD_SPEF)
 
 # Buffers reached from each input port through buffers alone
 set block [ord::get_db_block]
