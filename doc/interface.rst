@@ -13,8 +13,8 @@ arbiter, the AHB-Lite slave, the TAP and the BIST controller at its west end.
 This document gives what can be seen at the ports and registers of both
 levels. It describes two revisions, which differ in the AHB-Lite slave's
 ``ID`` and ``STATUS`` registers: revision 1 (``ID`` reads ``32'h4F50_4301``,
-releases 1.0 to 1.3) and revision 2 (``ID`` reads ``32'h4F50_4302``, release
-1.4), which adds ``STATUS.ahb_error``. Revision 1 also differs in three
+releases 1.0 to 1.3) and revision 2 (``ID`` reads ``32'h4F50_4302``, releases
+1.4 and 1.5), which adds ``STATUS.ahb_error``. Revision 1 also differs in three
 behaviours, for which this document gives revision 2's: a fabric reset
 during a table access, a one-edge ``hresetn``, and a loaded table word whose
 quadratic leaves [0, 2) (see the integration notes, section Revision 2).

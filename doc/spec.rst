@@ -498,7 +498,7 @@ The ECO spares are not tested. Their inputs are tied and their outputs open,
 so no pattern can set or observe them. Counted as two stuck-at faults a
 pin, a slice module has 42 pins and 84 faults and a top module 49 pins and
 98 faults, which gives 2,940 faults in each slice (35 modules) and
-2,254 at the top (23 modules) in release 1.4, all of them untested.
+2,254 at the top (23 modules) in releases 1.4 and 1.5, all of them untested.
 
 The scan ports are declared in the RTL from the start, so that the views and
 the RTL agree. Flops are swapped to scan flops after the floorplan and

@@ -483,3 +483,25 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      -
      - 31 minutes
      - `Release 1.4, one layout of both levels <r15_layout.rst>`_
+   * - R16
+     - cefd808
+     - opc_slice
+     - make signoff of a clean clone: whole sign-off PASS; layout byte-equal to release 1.4's
+     - +30.3 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 61.31% utilization, 4,456.0 um2 cells (53.6 of them spares)
+     - `Release 1.5, the input hold-buffer check on sign-off's timing <r16_port_hold.rst>`_
+   * - R16
+     - cefd808
+     - opc_top
+     - same run: whole sign-off PASS; own checks 19 passed (port-hold-buffers reads the wires first)
+     - +19.9 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 146,169 um2 die, 4,521.2 um2 cells (50.3 of them spares)
+     - `Release 1.5, the input hold-buffer check on sign-off's timing <r16_port_hold.rst>`_

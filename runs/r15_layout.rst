@@ -255,7 +255,9 @@ pass of the routed hold repair, which now times the inputs from sign-off's
 reference and works to its own 5 ps margin. Taking them out needs a removal
 pass after that repair and another layout of the top, which did not fit this
 release, so the check's row stands in ``signoff/pending`` and the check is
-open.
+open. Run R16 found the check at fault rather than the layout: it read the
+constraints before the wires, and with the wires first, as sign-off reads
+them, both buffers are needed to keep the margin (``r16_port_hold.rst``).
 
 What was not checked
 ====================

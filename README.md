@@ -13,9 +13,24 @@ with scan, memory BIST of all 72 macros, a TAP and an AHB-Lite slave.
 
 ![Routed top level](doc/img/opc_top.png)
 
-The routed top of release 1.4, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png).
+The routed top of releases 1.4 and 1.5, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png).
 
-**Status: signed off. Release 1.4 is commit b4ce08f. In a clean clone, `make signoff` of 0047fc9 gave SIGNOFF PASS for the slice and missed the top's hold by 0.34 ps; b4ce08f mends the top's routed hold repair, changes nothing the slice reads, and the same clone's run of the top's whole sign-off and the own checks at b4ce08f gave SIGNOFF PASS, with 18 of the 19 own checks passing and one open (two of the top's 3,939 input hold buffers could go with their margin kept, listed in `signoff/pending`).** Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release run of 1.4 (run R15, its record in `runs/r15_layout.rst`): the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` holds that one own check's row. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after b4ce08f change only the run records, documents and pictures, which no build stage or check reads. CI passes on a clean clone with the one open own check (see Continuous integration below).
+**Status: signed off. Release 1.5 is commit cefd808: in a clean clone, `make signoff` gave SIGNOFF PASS for the slice and the top, and all 19 own checks passed (run R16, its record in `runs/r16_port_hold.rst`).** Release 1.5 has release 1.4's design, layouts and hand-off views (byte-equal but for the GDS writer's time stamps); it changes only the own check `port-hold-buffers`, which now reads the top's wires before its constraints, as sign-off does. Release 1.4 (commit b4ce08f) is not signed off: there that check read the constraints first and called two input hold buffers removable that sign-off's timing needs to keep the check's margin. Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 and R16 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release runs of 1.4 (R15, `runs/r15_layout.rst`) and 1.5 (R16), which gave the same figures on the same layouts: the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` is empty. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after cefd808 change only the run records, documents and pictures, which no build stage or check reads. CI passes on a clean clone (see Continuous integration below).
+
+## Release 1.5
+
+Release 1.5 is release 1.4 with its own check `port-hold-buffers`
+corrected. That check judges the hold buffers behind the top's inputs on
+timing that counts the port budgets from the register nearest the mean
+clock arrival, which the constraints pick when they are read. It read them
+before the extracted wires, so it took a later register than sign-off, and
+two buffers read as ones that hold could do without (`hold41184` on
+`iss_src0[0]`, `hold41145` on `scan_in[6]`). With the wires first, as in
+sign-off and in the routed hold repair, hold through them at FF less their
+delay is 4.9 and 3.9 ps, under the 8 ps margin, so both are needed and the
+check finds none of the 3,939 removable. The check's rule, margin and bad
+case are unchanged, and no flow stage, constraint or layout changed (the
+R16 record).
 
 ## Release 1.4
 
@@ -102,8 +117,9 @@ runs at commit e30deb5; its picture is
 
 Each release is rebuilt from its commit: check it out, make `build` a link
 to an empty folder, and run `make signoff` (about two hours on this
-machine; `make handoff RELEASE=N` then gathers the views). Release 1.4 is
-commit b4ce08f (its record is `runs/r15_layout.rst`), release 1.3 is commit
+machine; `make handoff RELEASE=N` then gathers the views). Release 1.5 is
+commit cefd808 (its record is `runs/r16_port_hold.rst`), release 1.4 is
+commit b4ce08f (`runs/r15_layout.rst`), release 1.3 is commit
 fb64517 (`runs/r12_spares.rst`), release 1.2 is commit c680b28
 (`runs/r11_slice.rst`), release 1.1 is commit 41c3e98
 (`runs/r10_top.rst`), and release 1.0 is commit 2c43d59
@@ -120,7 +136,9 @@ read the constraints before the parasitics, so the handed-off mode
 constraints count the port budgets from a register 14.5 ps past the mean
 (the integration notes' Clock reference) and the flow's own routed reports
 read setup about 13 ps low; the routed hold recovery keeps some hold cells
-one size larger than needed (R13). After placement the
+one size larger than needed (R13); the slice's own check `slice-hold-buffers`
+still reads the constraints before the wires, and finds no removable buffer
+either way (R16). After placement the
 long-axis paths keep +46.0 ps at SS with ideal clocks, 4 ps short of
 their 50 ps, though +93.6 ps after routing (the R15 record).
 
@@ -140,6 +158,9 @@ metal-only ECO on release 1.3 (`runs/r14_eco.rst`), which was never
 released.
 
 ## Targets and results
+
+The release runs R15 (1.4) and R16 (1.5) gave the same figures on the same
+layouts; a row names R16 where only R16 gave its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -161,7 +182,7 @@ released.
 | ECO spare area, share of the standard cells, slice / top | 2% | 1.20% / 1.11% (53.6 / 50.3 um2) | own check, R15 |
 | Registers to the nearest spare module, slice / top | 20 / 50 um | 16.1 / 39.3 um (p99 14.6 / 35.2 um) | own check, R15 |
 | Slice hold buffers that could each go with the margin kept | 0 | 0 of 831 (1.3: 0 of 771) | own check, R15 |
-| Input ports with a hold buffer they could lose | 0 | 2 of 2,174 (one buffer each, 1.0 and 0.1 ps over the margin without it; 3,939 hold buffers behind the inputs), open in `signoff/pending` | own check, R15 |
+| Input ports with a hold buffer they could lose | 0 | 0 of 2,174 (3,939 hold buffers behind the inputs) | own check, R16 |
 | Long-axis test paths, top, setup at SS (the grant path beside them) | 50 ps | +93.6 ps out to the slices, +134.0 ps back (grant +93.4 ps) after routing; +46.0 ps after placement | `make long-axis` and the placement report, R15 |
 | Flat timing, both levels, every mode at SS and FF | +6.0 ps setup at SS, 0 ps hold at FF | +14.6 ps setup at SS (func, bist, tap), +5.7 ps hold at FF (capture) | own check, R15 |
 | Port registers about the common clock mean | 41.7 ps | 12.9 ps (SS), 9.8 ps (FF) | own check, R15 |
@@ -216,7 +237,7 @@ runs the one-edge fabric reset bench (`make reset-edge-bad` on a copy of
 the RTL with the synchronous clear). `make signoff` rebuilds both levels,
 runs the whole sign-off of the slice and then of the top, then the
 project's own checks. Only SIGNOFF PASS counts as signed off. `make handoff
-RELEASE=1.4` gathers the hand-off views of both levels (GDS, LEF, Liberty
+RELEASE=1.5` gathers the hand-off views of both levels (GDS, LEF, Liberty
 and SPEF at SS, TT and FF, the routed and the scan-stitched netlists, the
 constraints of every mode and a table of each level's ECO spare cells) into
 `build/handoff/`, with a manifest of sizes, checksums and the commit and a
