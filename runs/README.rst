@@ -505,3 +505,14 @@ area (taps and buffers included) plus macros, in um2, at the stage reached.
      - 0
      - 146,169 um2 die, 4,521.2 um2 cells (50.3 of them spares)
      - `Release 1.5, the input hold-buffer check on sign-off's timing <r16_port_hold.rst>`_
+   * - R16 CI
+     - f82b7a4
+     - both
+     - .ci/run on a clean clone, empty HOME, 8 + 6 threads: 49 passed, 0 failed, 0 open
+     -
+     -
+     -
+     -
+     -
+     - 33 minutes
+     - `Release 1.5, the input hold-buffer check on sign-off's timing <r16_port_hold.rst>`_

@@ -104,6 +104,10 @@ titles, and the own checks' lines differ only in ``port-hold-buffers``.
 The excerpts and the hand-off manifest are in
 ``runs/excerpts/release_1.5/``. ``signoff/pending`` is empty.
 
+``.ci/run`` on a clean clone of f82b7a4 (cefd808 with this record and the
+README) with an empty HOME, at 8 + 6 threads and nothing beside it: 49
+passed, 0 failed, 0 open, 33 minutes.
+
 What was not done
 =================
 

@@ -15,7 +15,7 @@ with scan, memory BIST of all 72 macros, a TAP and an AHB-Lite slave.
 
 The routed top of releases 1.4 and 1.5, logic cells alone, with its ECO spare modules boxed in magenta; a close view of its west end is in [doc/img/opc_top_west.png](doc/img/opc_top_west.png), and the routed slice, its spare modules boxed likewise, is in [doc/img/opc_slice.png](doc/img/opc_slice.png).
 
-**Status: signed off. Release 1.5 is commit cefd808: in a clean clone, `make signoff` gave SIGNOFF PASS for the slice and the top, and all 19 own checks passed (run R16, its record in `runs/r16_port_hold.rst`).** Release 1.5 has release 1.4's design, layouts and hand-off views (byte-equal but for the GDS writer's time stamps); it changes only the own check `port-hold-buffers`, which now reads the top's wires before its constraints, as sign-off does. Release 1.4 (commit b4ce08f) is not signed off: there that check read the constraints first and called two input hold buffers removable that sign-off's timing needs to keep the check's margin. Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 and R16 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release runs of 1.4 (R15, `runs/r15_layout.rst`) and 1.5 (R16), which gave the same figures on the same layouts: the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` is empty. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after cefd808 change only the run records, documents and pictures, which no build stage or check reads. CI passes on a clean clone (see Continuous integration below).
+**Status: signed off. Release 1.5 is commit cefd808: in a clean clone, `make signoff` gave SIGNOFF PASS for the slice and the top, and all 19 own checks passed (run R16, its record in `runs/r16_port_hold.rst`).** Release 1.5 has release 1.4's design, layouts and hand-off views (byte-equal but for the GDS writer's time stamps); besides documents, it changes only the own check `port-hold-buffers`, which now reads the top's wires before its constraints, as sign-off does. Release 1.4 (commit b4ce08f) is not signed off: there that check read the constraints first and called two input hold buffers removable that sign-off's timing needs to keep the check's margin. Releases 1.0 (commit 2c43d59), 1.1 (commit 41c3e98), 1.2 (commit c680b28) and 1.3 (commit fb64517) stay rebuildable from their commits. RTL freeze is declared at commit 8a62fc4: from there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Release 1.4's RTL changes each name their failing test (the R15 records), and R9 to R14 and R16 changed no RTL of the base. Both levels are routed to GDS at 1.2 GHz with their hand-off views, and both carry ECO spare cells in their base layers. The figures below come from the release runs of 1.4 (R15, `runs/r15_layout.rst`) and 1.5 (R16), which gave the same figures on the same layouts: the slice passed 28 checks and the top 29, with the rest not applicable (the kit has no antenna rules, nothing is frozen or rebuilt, and no fault or record item applies). `signoff/pending` is empty. Records of every run are in `runs/` (with the commit of each in `runs/README.rst`), and short sign-off report excerpts, the own checks' lines and the hand-off manifest of the release build are in `runs/excerpts/`. The commits after cefd808 change only the run records, documents and pictures, which no build stage or check reads. CI passes on a clean clone (see Continuous integration below).
 
 ## Release 1.5
 
@@ -249,14 +249,11 @@ to use them.
 
 The CI sequence runs the function checks and the two-lane testbench beside
 the flow, and after the flow the early checks of both levels, two lanes of
-netlist checks and the other steps side by side. `.ci/run` on a clean clone of commit 9a9008a (release 1.4's build inputs
-with this page's first version) with an empty build folder and an empty
-HOME, at the default 8 + 6 threads and nothing beside it: 48 steps passed,
-0 failed, 1 open (`port-hold-buffers`, the row in `signoff/pending`), in
-31 minutes. An earlier trial of 5379177 had failed the top floorplan
-check's bad case, which edited a flop by release 1.3's name; 9e88ab7 reads
-the name from the DEF. The commits after 9a9008a change only this page and
-the run records.
+netlist checks and the other steps side by side. `.ci/run` on a clean clone of commit f82b7a4 (release 1.5's build inputs
+with its README and records) with an empty build folder and an empty
+HOME, at the default 8 + 6 threads and nothing beside it: 49 steps passed,
+0 failed, 0 open, in 33 minutes. The commits after f82b7a4 change only this
+page and the run records.
 
 ## Where things are
 
